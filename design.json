@@ -30,9 +30,22 @@
     "top": "creede_dsc_tb",
     "files": ["tb/creede_dsc_tb.sv"],
     "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": ["tests/cases"],
+    "seconds": 4,
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_resend",
+      "+test=axi_reset",
+      "+test=two_peers",
+      "+test=cutoff",
+      "+test=config",
+      "+test=ready",
+      "+test=idle_peer",
+      "+test=ff_zeros",
+      "+test=parks",
+      "+test=registers",
+      "+test=vectors"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/cdsc_model.py",

@@ -285,10 +285,10 @@ Registers
    * - 0x0004
      - ``STATUS``
      - RO
-     - 0
+     - 0x4
      - bit 0 core in reset (``rst_n`` asserted or AXI master draining);
-       bit 1 index sweep running; bit 2 configuration qualifier high;
-       bit 3 snapshot busy
+       bit 1 index sweep running; bit 2 configuration qualifier high
+       (the registers may be taken by the core); bit 3 snapshot busy
    * - 0x0008
      - ``HIST_BASE``
      - RW
@@ -353,7 +353,10 @@ leaves reset. The counter registers are cleared by ``rrst_n`` and hold
 their values across ``rst_n``.
 
 ``HIST_BASE`` and ``WINDOW_LOG2`` reach the core only while the core is in
-reset. To change them, write the registers, wait until ``STATUS`` bit 2 is
+reset. The qualifier rises four ``rclk`` cycles after the register port leaves
+reset, so the reset values are offered to the core at its next reset. A
+configuration write lowers it in the cycle of the write, and it rises
+again four cycles later. To change them, write the registers, wait until ``STATUS`` bit 2 is
 high, then assert ``rst_n`` for at least 8 ``clk`` cycles (the system
 reset, both resets together, gives the reset values).
 

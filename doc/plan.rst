@@ -82,8 +82,10 @@ beats. The beats of cycles 2*p* and 2*p* + 1 form pair *p* (mod 512), which
 is written in one access to macro *p* mod 2 at word *p* / 2 on an odd cycle,
 and read back on an even cycle, so the two macros never see a read and a
 write in the same cycle. Valid and peer (five bits a beat) travel in a
-1,024-stage shift register, which is cheaper than an addressed array with
-a 1,024-way read multiplexer. The read data leaves the delay line macros at
+shift register of 1,017 stages, which with the ingress register and the
+six egress stages makes up the 1,024 cycles, and is cheaper than an
+addressed array with a 1,024-way read multiplexer. Pairs with no valid
+beat are neither written nor read, so the macros idle with the stream. The read data leaves the delay line macros at
 the west end and crosses the block in registers that count toward the
 1,024 cycles. When a beat is not valid, the egress drives
 ``m_axis_tdata``, ``m_axis_tid`` and ``m_axis_tuser`` low.
@@ -208,13 +210,13 @@ the beat with the chunk's last byte into the ingress register (edge 0).
      - input registers, one copy per consumer
    * - 1
      - chunker
-     - Gear table values of the eight lanes
+     - Gear table values of the eight lanes and two carry-save group sums
    * - 2
      - chunker
-     - Gear prefix sums of the beat
+     - running hash and the hash after each lane
    * - 3
      - chunker
-     - hash of each lane, cut lane, chunk end, next-beat lookahead
+     - cut lane, chunk end, next-beat lookahead
    * - 4
      - fingerprint
      - CRC data terms of the chunk's bytes in the beat
@@ -232,10 +234,10 @@ the beat with the chunk's last byte into the ingress register (edge 0).
      - index macros read (four macros, one for each way)
    * - 9
      - lookup
-     - valid, tag and peer compare, window check, way choice
+     - valid, tag and peer compare, way choice
    * - 10
      - lookup
-     - residency and open-slot check, verify address
+     - window check, residency and open-slot check, verify address
    * - 11
      - segment store
      - verify macro read (one resident or open macro)
@@ -452,10 +454,10 @@ Registers and configuration
 
 The register port runs on ``rclk``. The core runs on ``clk``-domain copies
 of ``HIST_BASE`` and ``WINDOW_LOG2``, loaded only while the core is in
-reset. A write to either register first lowers a ready qualifier, waits
-two ``rclk`` cycles, then changes the register and raises the qualifier
-two cycles later; the core copies load while the core is in reset and the
-synchronized qualifier is high. The ``clk`` period must be below one fifth
+reset. A write to either register lowers a ready qualifier. Two ``rclk``
+cycles later a held copy of both registers is loaded, and the qualifier
+rises two cycles after that. The core copies load from the held copy while
+the core is in reset and the synchronized qualifier is high. The ``clk`` period must be below one fifth
 of the ``rclk`` period for this to hold (0.943 ns against 8 ns). A write
 during traffic takes effect at the next ``rst_n``, and ``rrst_n`` alone
 leaves the copies unchanged.
@@ -616,3 +618,50 @@ AXI master (``cdsc_axi_master`` and the core)
        ``refill_beat_ready``
    * - ``core_reset``, ``system_reset``, ``axi_drained``
      - resets in, drain done out
+
+Size
+====
+
+The planned size was about 50,000 standard-cell instances and 18,500
+flip-flops. The first synthesis of the full design at ``PARK_DEPTH`` 32
+gave 79,002 cells and 24,239 flip-flops; at 16 it gives 74,240 cells and
+22,683 flip-flops, and placement (run ``place-2`` in ``runs/``) holds
+78,557 standard cells without taps. Each park entry costs about 97
+flip-flops and 300 cells, so no depth from 16 to 48 comes near 50,000.
+``PARK_DEPTH`` is set to 16, the depth nearest the plan, and the planned
+size is corrected to about 79,000 placed instances. The design is neither
+padded nor cut to reach a figure.
+
+.. list-table:: Flip-flops by structure, ``PARK_DEPTH`` 16
+   :header-rows: 1
+
+   * - Structure
+     - Planned
+     - Synthesized
+   * - Decision queue and egress (130 records of 52 bits, per-peer state,
+       pin registers)
+     - about 5,500
+     - 8,065
+   * - Delay line sideband (1,017 x valid and peer) and crossing registers
+     - 5,120
+     - 5,422
+   * - Park queue (16 entries)
+     - about 1,650
+     - 1,647
+   * - Stream and AXI pin registers, reset synchronizers
+     - about 1,000
+     - 1,874
+   * - Segment store, history, lookup, index
+     - about 1,200
+     - 2,666
+   * - Chunker, fingerprinter, AXI master, registers
+     - about 2,500
+     - 3,009
+   * - Total
+     - about 17,000
+     - 22,683
+
+The combinational logic is larger than planned mainly because of the
+eight Gear tables (256 words of 32 bits each, about 9,900 cells) and the
+decision queue's read multiplexer. ASAP7 flip-flops have an inverted
+output only, which adds about 9,600 inverters.

@@ -52,6 +52,9 @@ module creede_dsc (
   output logic [15:0]  scan_out
 );
 
+  // nearest to the planned instance count, see the design plan, section Size
+  localparam int PARK_DEPTH = 16;
+
   // reset synchronizers
   logic rst_n_synced;
   logic rrst_n_synced;
@@ -447,7 +450,9 @@ module creede_dsc (
     .refill_address      (refill_address)
   );
 
-  cdsc_park_queue u_park_queue (
+  cdsc_park_queue #(
+    .PARK_DEPTH (PARK_DEPTH)
+  ) u_park_queue (
     .clk                (clk),
     .reset              (core_reset),
     .scan_en            (scan_en),

@@ -1,0 +1,126 @@
+include = "signoff/creede_dsc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/creede_dsc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/creede_dsc_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan stage swaps every flop for its scan twin, stitches the chains and gives the inferred clock gates scan_en as test enable"
+
+# feed points on the block's M9 supply pins, two a strap at a quarter and three quarters of the height
+[power]
+sources.VDD = [
+  ["M9", 9.36, 42.66], ["M9", 9.36, 123.66],
+  ["M9", 30.96, 42.66], ["M9", 30.96, 123.66],
+  ["M9", 52.56, 42.66], ["M9", 52.56, 123.66],
+  ["M9", 74.16, 42.66], ["M9", 74.16, 123.66],
+  ["M9", 95.76, 42.66], ["M9", 95.76, 123.66],
+  ["M9", 117.36, 42.66], ["M9", 117.36, 123.66],
+  ["M9", 138.96, 42.66], ["M9", 138.96, 123.66],
+  ["M9", 160.56, 42.66], ["M9", 160.56, 123.66],
+  ["M9", 182.16, 42.66], ["M9", 182.16, 123.66],
+  ["M9", 203.76, 42.66], ["M9", 203.76, 123.66],
+  ["M9", 225.36, 42.66], ["M9", 225.36, 123.66],
+  ["M9", 246.96, 42.66], ["M9", 246.96, 123.66],
+  ["M9", 268.56, 42.66], ["M9", 268.56, 123.66],
+  ["M9", 290.16, 42.66], ["M9", 290.16, 123.66],
+  ["M9", 311.76, 42.66], ["M9", 311.76, 123.66],
+]
+sources.VSS = [
+  ["M9", 6.16, 42.66], ["M9", 6.16, 123.66],
+  ["M9", 27.76, 42.66], ["M9", 27.76, 123.66],
+  ["M9", 49.36, 42.66], ["M9", 49.36, 123.66],
+  ["M9", 70.96, 42.66], ["M9", 70.96, 123.66],
+  ["M9", 92.56, 42.66], ["M9", 92.56, 123.66],
+  ["M9", 114.16, 42.66], ["M9", 114.16, 123.66],
+  ["M9", 135.76, 42.66], ["M9", 135.76, 123.66],
+  ["M9", 157.36, 42.66], ["M9", 157.36, 123.66],
+  ["M9", 178.96, 42.66], ["M9", 178.96, 123.66],
+  ["M9", 200.56, 42.66], ["M9", 200.56, 123.66],
+  ["M9", 222.16, 42.66], ["M9", 222.16, 123.66],
+  ["M9", 243.76, 42.66], ["M9", 243.76, 123.66],
+  ["M9", 265.36, 42.66], ["M9", 265.36, 123.66],
+  ["M9", 286.96, 42.66], ["M9", 286.96, 123.66],
+  ["M9", 308.56, 42.66], ["M9", 308.56, 123.66],
+]
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_arlen", "axi_arsize", "axi_arburst"]
+reason = "every burst is 16 beats of 32 bytes in INCR order, so the interface specification fixes length, size and burst type"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]",
+         "axi_awaddr[6]", "axi_awaddr[7]", "axi_awaddr[8]", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]",
+         "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]", "axi_araddr[8]"]
+reason = "segments are 512-byte aligned in DRAM, so address bits 8:0 of every burst are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "register addresses are byte addresses of 32-bit registers, and the interface specification ignores bits 1:0"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, synchronized into clk by cdsc_sync and applied synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["rrst_n"]
+modes = ["func"]
+reason = "register port reset, synchronized into rclk and into clk by cdsc_sync and applied synchronously"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rrst_n"]
+modes = ["shift"]
+reason = "scan_mode takes both resets straight from their pins, past the synchronizers, while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.qualifier_reg", "u_regs.snapshot_request_reg"]
+reason = "rclk to clk: the configuration qualifier and the snapshot request, each through its own two-flop cdsc_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.snapshot_acknowledge_reg", "sweep_active_reg", "u_axi_master.draining_reg"]
+reason = "clk to rclk: the snapshot acknowledge, the index sweep and the AXI drain, each through its own two-flop cdsc_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n_synced_reg"]
+reason = "the synchronized core reset joins the drain state in the core-in-reset status bit, which crosses to rclk through its own cdsc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_hist_base[*]_reg", "u_regs.held_window_log2[*]_reg"]
+to = ["cfg_hist_base[*]_reg", "cfg_window_log2[*]_reg"]
+reason = "rclk to clk: the held configuration changes only while the qualifier is low, and the core copies load only once the synchronized qualifier is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bank[*]_reg"]
+to = ["u_regs.counter_copy[*]_reg"]
+reason = "clk to rclk: the snapshot bank is loaded before the acknowledge rises and held until the request falls, and the counter copies load on the synchronized acknowledge"
