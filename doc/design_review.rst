@@ -152,7 +152,8 @@ Faults
      - high
      - For rule 3 a spill is pending from the close of its segment until
        its B response, including while the master reads it and while its
-       address waits.
+       address waits. The history unit keeps a segment queued until its
+       reads start and in the outstanding list from then until its B.
      - ``history_messages.m``, ``ready``
    * - 15
      - A hit on closed segment *s* parks and its refill address is
@@ -162,11 +163,13 @@ Faults
        refill returns the fingerprints of segment *s* + *W* into the slot
        for *s*, and the parked hit is verified against them.
      - medium
-     - The AXI master does not take the spill of segment *n* of a peer from
-       the queue while a refill of segment *n* - *W* of that peer is
-       queued or under way. It takes another peer's spill instead, so a
-       held buffer never blocks the other peers.
-     - ``history_messages.m``, ``parks``
+     - The AXI master is not to take the spill of segment *n* of a peer
+       from the queue while a refill of segment *n* - *W* of that peer is
+       queued or under way, and is to take another peer's spill instead.
+       The RTL does not carry this rule yet, so the row is open. Reaching
+       it needs *W* segments of inserts while one refill's read data is
+       held.
+     - ``history_messages.m``; no bench run yet
    * - 16
      - A resident slot holds segment *s* of a peer and is not taken for
        another refill. After 2^20 segments the sequence number *s* comes
@@ -174,9 +177,9 @@ Faults
        the fingerprints of the previous pass.
      - medium
      - When a segment leaves its peer's window at the lookup, the slot
-       that holds it is no longer found by lookups, and a refill under way
-       for it ends in the same state. Parked hits that name the slot are
-       still verified from it.
+       that holds it is to be no longer found by lookups, and a refill
+       under way for it is to end in the same state. The RTL does not
+       carry this rule yet, so the row is open.
      - ``history_messages.m`` only, since 2^20 segments take more than
        5 x 10^8 cycles
    * - 17
@@ -187,7 +190,8 @@ Faults
        entry or slot is held, every parkable hit leaves as a literal.
      - high
      - A decision after the cutoff is a literal. It takes no park entry,
-       starts no refill and takes no resident slot.
+       starts no refill and takes no resident slot. The lookup turns a
+       parkable hit past an age of 1,015 into a literal.
      - ``lookup_pipeline.m``, ``cutoff``
 
 Model checking

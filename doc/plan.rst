@@ -407,16 +407,31 @@ open macros into a small buffer and sends AW, then W. At most four spill
 bursts wait for their B response; the outstanding list of (peer, seq) is
 what rule 3 checks before a refill read is issued.
 
-Refill requests are queued in order. The head is issued on AR when no
-spill of that segment is queued or waiting for its B response, else it
-waits. At most four refills are outstanding. R beats are written into the
+A spill counts as pending for rule 3 from the close of its segment until
+its B response: it stays in the peer's queue until its reads start and is
+in the outstanding list from then until its B. Refill requests are queued
+in order. The head is issued on AR when no spill of that segment is
+pending, else it waits. Write bursts of the one AXI ID take effect in
+order. At most four refills are outstanding. R beats are written into the
 resident slot in order; the slot becomes resident after the 16th beat.
+
+Two rules found by the model of the history messages are not yet built.
+The spill of segment *n* of a peer is to wait while a refill of segment
+*n* - *W* of that peer, which reads the same ring slot, is queued or under
+way. A resident slot whose segment leaves its peer's window is to be no
+longer found by lookups, so that a sequence number that comes round after
+2^20 segments cannot hit old fingerprints. Both are listed as open in the
+design review.
 
 Park queue
 ==========
 
-A parked hit holds its fingerprint, peer, sequence number, offset and
-resident slot, and waits for the slot to become resident. Parked hits
+A decision after the cutoff of rule 4 is a literal even when the hit is
+parkable, so it takes no park entry, refill or slot; the egress would drop
+its record and never free them. A parked hit holds its fingerprint,
+sequence number, offset and resident slot, and waits for the slot to
+become resident. Refill writes go ahead of parked-hit verify reads on the
+resident macros, and both yield to the lookup's verify read. Parked hits
 whose slot is resident are verified one at a time, when the resident
 macros are free, by a read of the slot word and a full compare. The
 egress takes the result when the chunk's decision is used and frees the
@@ -625,7 +640,7 @@ Size
 The planned size was about 50,000 standard-cell instances and 18,500
 flip-flops. The first synthesis of the full design at ``PARK_DEPTH`` 32
 gave 79,002 cells and 24,239 flip-flops; at 16 it gives 74,240 cells and
-22,683 flip-flops, and placement (run ``place-2`` in ``runs/``) holds
+22,683 flip-flops, and placement (run ``place-c`` in ``runs/``) holds
 78,557 standard cells without taps. Each park entry costs about 97
 flip-flops and 300 cells, so no depth from 16 to 48 comes near 50,000.
 ``PARK_DEPTH`` is set to 16, the depth nearest the plan, and the planned

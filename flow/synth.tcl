@@ -19,7 +19,9 @@ read_slang --top $top {*}$rtl_files
 hierarchy -check -top $top
 
 # generic netlist, flat
-synth -flatten -top $top -noabc
+# the ingress registers stay ahead of the gear tables, which synthesis
+# would otherwise absorb into rom read ports
+synth -flatten -top $top -noabc -nordff
 opt_clean -purge
 
 # registers keep their rtl names for equivalence

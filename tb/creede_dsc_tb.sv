@@ -2387,6 +2387,32 @@ module creede_dsc_tb;
     stimulus_idle(300);
     wait_stimulus_done();
 
+    // a slot named by parked hits is not given to another refill: sixteen segments wait for their refills,
+    // hits that join the first one wait too, and hits on new segments arrive as its data returns
+    r_bursts_allowed = 0;
+    for (int segment = 0; segment < 4; segment++)
+      for (int peer = 0; peer < 4; peer++) begin
+        build_chunk(sent[peer][64 * segment + 5].bytes, KIND_ANY);
+        flush_all(peer);
+      end
+    wait_drained();
+    for (int index = 10; index < 18; index++)
+      build_reference(sent[0][index].bytes);
+    flush_all(0);
+    separator(5);
+    stimulus_idle(4);
+    build_marker(70);
+    for (int peer = 0; peer < 4; peer++) begin
+      build_chunk(sent[peer][64 * 4 + 5].bytes, KIND_ANY);
+      flush_all(peer);
+    end
+    separator(5);
+    wait_marker(70);
+    r_bursts_allowed = 1;
+    wait_drained();
+    r_bursts_allowed = -1;
+    wait_axi_quiet(3000);
+
     // sixteen parked hits on one segment and one on each of fifteen others, then only the first refill returns
     // while hits on four more segments look for a slot
     r_bursts_allowed = 0;
@@ -2648,6 +2674,21 @@ module creede_dsc_tb;
       flag_error("STATUS bit 1 was never seen high during the index sweep");
     if (status[3:0] != 4'b0100)
       flag_error($sformatf("STATUS is %h long after rst_n", status));
+    expect_counters(0, 0, 0, 0, 0, 0, 0, 0);
+
+    // a snapshot written just before rst_n completes once the reset ends
+    register_write(ADDRESS_SNAPSHOT, 32'h1);
+    assert_core_reset();
+    repeat (12) @(posedge rclk);
+    release_core_reset();
+    polls = 0;
+    do begin
+      register_read(ADDRESS_STATUS, status);
+      polls++;
+    end while (status[3] && polls < 100);
+    if (status[3])
+      flag_error("STATUS bit 3 stayed high after a snapshot that met rst_n");
+    take_snapshot();
     expect_counters(0, 0, 0, 0, 0, 0, 0, 0);
   endtask
 

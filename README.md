@@ -1,0 +1,103 @@
+# Creede-DSC
+
+Creede-DSC is one content-defined deduplication engine of a WAN optimization
+accelerator, hardened as one flat block (`creede_dsc`) on ASAP7 at 1.06 GHz.
+It takes a 64-bit byte stream with a 4-bit peer ID, cuts it into chunks with a
+Gear hash, fingerprints each chunk with CRC-32 and CRC-32C, looks the
+fingerprint up in a 2,048-entry index, and marks each chunk as a literal, a new
+chunk or a reference into the peer's history. The bytes leave unchanged
+exactly 1,024 cycles after they entered, with the decision in `m_axis_tuser`.
+History segments spill to and refill from DRAM over a 256-bit AXI4 port. The
+block holds 18 SRAM macros (two `fakeram_256x128` for the delay line, sixteen
+`fakeram_256x64` for the index and the segment store).
+
+![placed block](runs/place-d/place.png)
+
+The specification is in `doc/plan.rst` (function, pipeline, memories, size,
+clocking) and `doc/interface.rst` (ports, registers, ordering rules). The
+design review table is `doc/design_review.rst`.
+
+## Status
+
+The design is placed at full size and is not signed off. Routing, clock
+trees, GDS and the whole sign-off run are still to come, so every check of
+`signoff` past placement is open. The table lists the targets of the
+specification against what has been measured.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Stream rate | 8 bytes a cycle | 8.000 | bench `test=workload`, 5a3c8f0 |
+| Stream delay | exactly 1,024 cycles | 1,024 on every beat | bench `test=workload`, 5a3c8f0 |
+| Decision latency | at most 12 cycles | 12 | bench `test=workload`, 5a3c8f0 |
+| Average chunk | about 256 bytes | 255.2 | bench `test=workload`, 5a3c8f0 |
+| Bench runs | all pass | 12 of 12 | `signoff run --only design,bench`, 5a3c8f0 |
+| Setup slack at SS, placed (ideal clocks, 5% derates, uncertainty) | within about 5% of 943 ps | see `runs/runs.rst` | `place-d` |
+| Utilization at the floorplan | 52% | 51.97% | `place-c`, 0cdab98 |
+| Outline | 2:1 | core 319.14 x 159.57 um | `place-c`, 0cdab98 |
+| SLVT share | at most 32% of instances | 3.73% | `place-c`, 0cdab98 |
+| Banned cells of the kit update | none | none | `place-c`, 0cdab98 |
+| Standard-cell instances | about 50,000 planned | 78,673 placed | `place-c`, 0cdab98 |
+| Macros | 18, R0 | 18, R0 | `place-c`, 0cdab98 |
+| Static IR drop | at most 3% | not measured | |
+| Hold at SS and FF | met | not measured (no clock tree) | |
+
+The planned size of about 50,000 instances is not reached at any
+`PARK_DEPTH` from 16 to 48. The design plan, section Size, gives the figures
+and the corrected size; `PARK_DEPTH` is 16.
+
+## Tools
+
+The project needs the `signoff` command on the PATH, which is the project's
+sign-off: only its SIGNOFF PASS counts as signed off. It also needs Yosys with
+`read_slang`, OpenROAD, Verilator, Icarus Verilog, Python 3, and the ASAP7 kit
+and platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), which the
+flow reads where they are installed. `make model` needs the Debian package
+`rumur`.
+
+## Use
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs `signoff run signoff/creede_dsc.toml --only lock,design,bench`, the
+flow through global placement and scan stitching (which fails on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro
+or an unconnected supply), `scripts/check_floorplan.py` and
+`scripts/check_cells.py` on the placed database, and
+`signoff run --early` on it.
+
+| Target | Does |
+|---|---|
+| `make synth` | Yosys synthesis to `build/flow/synth.v` and a cell report |
+| `make floorplan`, `pdn`, `scan`, `place` | one OpenROAD script a stage, each writing its database in `build/flow` |
+| `make picture` | the placement picture |
+| `make check` | the floorplan, scan, Vt and banned-cell checks |
+| `make early` | `signoff run --early` on the placed database |
+| `make model` | the reference model's tests and the two Murphi models |
+
+A stage reruns only when the content of its inputs changes. OpenROAD runs
+with 8 threads, pinned to cores 0 to 7 (`THREADS`).
+
+## Own checks
+
+`signoff` judges the design. These scripts cover only what it does not
+measure, and each has been seen to fail on a bad input.
+
+| Script | Checks |
+|---|---|
+| `scripts/check_floorplan.py` | utilization, macro orientation and place, halos, pin sides by interface, 16 chains (15 on `clk`, one on `rclk`), routing layers |
+| `scripts/check_cells.py` | SLVT share of instances, no xp33 cell, no SLVT flip-flop, latch or clock gate |
+| `model/test_model.py` | the reference model against known answers |
+
+The block is flat, so there is no flat timing script across levels. The scan
+shift simulation of every chain and the four-state reset simulation of the
+final netlist belong to the routed design and are not written yet.
+
+## Open
+
+- Clock trees, routing, fill, GDS and the whole `signoff` run in both modes.
+- Mutants and coverage are not yet in CI.
+- Two ordering rules found by the Murphi models are not built (design review,
+  rows 15 and 16).
+- Setup slack at placement is below the 30 ps that the kit update needs.
