@@ -7,7 +7,7 @@ FLOW_DIR ?= build/flow
 THREADS ?= 8
 CPUS ?= 0-$(shell expr $(THREADS) - 1)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 design_field = $(shell python3 -c 'import json; design = json.load(open("$(DESIGN)")); print($(1))')
 TOP := $(call design_field,design["top"])
@@ -22,7 +22,7 @@ logged = $(1) > $(LOG) 2>&1 || { tail -n 30 $(LOG); exit 1; }
 
 -include model/model.mk
 
-.PHONY: synth floorplan pdn scan place picture check check-floorplan early ci ci-signoff ci-flow clean-flow FORCE
+.PHONY: synth floorplan pdn scan place picture check check-floorplan early ci ci-signoff ci-flow ci-layout clean-flow FORCE
 
 synth: $(FLOW_DIR)/synth.v $(FLOW_DIR)/reports/synth_cells.txt
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -82,6 +82,7 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.hash
 $(FLOW_DIR)/reports/place.png: LOG = $(FLOW_DIR)/logs/picture.log
 $(FLOW_DIR)/reports/place.png: $(FLOW_DIR)/place.odb flow/picture.tcl
 	$(call logged,$(OPENROAD_PICTURE) flow/picture.tcl)
+	convert $@ -resize 800x -colors 64 $(FLOW_DIR)/reports/place_small.png
 
 # floorplan and scan targets on the latest placed database
 PLACED ?= $(firstword $(wildcard $(FLOW_DIR)/place.odb) $(FLOW_DIR)/scan.odb)
@@ -95,9 +96,11 @@ check: check-floorplan
 early:
 	signoff run signoff/$(TOP).toml --early $(PLACED) --out $(FLOW_DIR)/early
 
-# continuous integration: specification checks beside the flow through global placement, then own checks and early sign-off
+# continuous integration: specification checks beside the flow through global placement, own checks and early sign-off
 ci:
-	$(MAKE) -j 2 ci-signoff ci-flow
+	$(MAKE) -j 2 ci-signoff ci-layout
+
+ci-layout: ci-flow
 	$(MAKE) check PLACED=$(FLOW_DIR)/scan.odb
 	$(MAKE) early PLACED=$(FLOW_DIR)/scan.odb
 

@@ -639,13 +639,15 @@ Size
 
 The planned size was about 50,000 standard-cell instances and 18,500
 flip-flops. The first synthesis of the full design at ``PARK_DEPTH`` 32
-gave 79,002 cells and 24,239 flip-flops; at 16 it gives 74,240 cells and
-22,683 flip-flops, and placement (run ``place-c`` in ``runs/``) holds
-78,557 standard cells without taps. Each park entry costs about 97
+gave 79,002 cells and 24,239 flip-flops; at 16 it gives 73,888 cells and
+22,369 flip-flops, and placement (run ``place-d`` in ``runs/``) holds
+75,393 standard cells without taps. Each park entry costs about 97
 flip-flops and 300 cells, so no depth from 16 to 48 comes near 50,000.
 ``PARK_DEPTH`` is set to 16, the depth nearest the plan, and the planned
-size is corrected to about 79,000 placed instances. The design is neither
-padded nor cut to reach a figure.
+size is corrected to about 76,000 placed instances. The design is neither
+padded nor cut to reach a figure. The table is from the synthesis of run
+``place-c``, before the ingress registers were kept ahead of the Gear
+tables, which took 314 flip-flops from the chunker.
 
 .. list-table:: Flip-flops by structure, ``PARK_DEPTH`` 16
    :header-rows: 1

@@ -1,0 +1,65 @@
+====
+Runs
+====
+
+Every run is of the full design, from ``make`` with 8 OpenROAD threads.
+Slack is setup slack at SS (0.63 V, 100 C) with 5% derates, 10% on the
+SRAMs, 28 ps of uncertainty, ideal clocks and placement parasitics. Hold is
+not timed before the clock tree. Overflow is the global placer's estimate of
+routing overflow (share of tiles). Area is standard cells and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``place-a``
+     - 072d43b
+     - placement, database not written
+     - +1.8
+     - 0
+     - not timed
+     - not read
+     - not run
+     - 28,018
+   * - ``place-b``
+     - 0cdab98
+     - scan stitching
+     - not timed
+     -
+     - not timed
+     -
+     - not run
+     -
+   * - ``place-c``
+     - 0cdab98
+     - detailed placement and repair
+     - +6.7
+     - 0
+     - not timed
+     - 1.51%
+     - not run
+     - 27,157
+   * - ``place-d``
+     - 0b978e7
+     - detailed placement and repair
+     - +27.1
+     - 0
+     - not timed
+     - 1.48%
+     - not run
+     - 26,817
+
+Records
+=======
+
+* ``place-a.rst``: the first placement of the full design.
+* ``place-c.rst``: the placement that set ``PARK_DEPTH`` and the size.
+* ``place-d.rst``: ingress registers kept ahead of the Gear tables.

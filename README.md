@@ -11,7 +11,7 @@ History segments spill to and refill from DRAM over a 256-bit AXI4 port. The
 block holds 18 SRAM macros (two `fakeram_256x128` for the delay line, sixteen
 `fakeram_256x64` for the index and the segment store).
 
-![placed block](runs/place-d/place.png)
+![placed block, macro row along the north edge](runs/place-d/place.png)
 
 The specification is in `doc/plan.rst` (function, pipeline, memories, size,
 clocking) and `doc/interface.rst` (ports, registers, ordering rules). The
@@ -26,18 +26,20 @@ specification against what has been measured.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Stream rate | 8 bytes a cycle | 8.000 | bench `test=workload`, 5a3c8f0 |
-| Stream delay | exactly 1,024 cycles | 1,024 on every beat | bench `test=workload`, 5a3c8f0 |
-| Decision latency | at most 12 cycles | 12 | bench `test=workload`, 5a3c8f0 |
-| Average chunk | about 256 bytes | 255.2 | bench `test=workload`, 5a3c8f0 |
-| Bench runs | all pass | 12 of 12 | `signoff run --only design,bench`, 5a3c8f0 |
-| Setup slack at SS, placed (ideal clocks, 5% derates, uncertainty) | within about 5% of 943 ps | see `runs/runs.rst` | `place-d` |
-| Utilization at the floorplan | 52% | 51.97% | `place-c`, 0cdab98 |
-| Outline | 2:1 | core 319.14 x 159.57 um | `place-c`, 0cdab98 |
-| SLVT share | at most 32% of instances | 3.73% | `place-c`, 0cdab98 |
-| Banned cells of the kit update | none | none | `place-c`, 0cdab98 |
-| Standard-cell instances | about 50,000 planned | 78,673 placed | `place-c`, 0cdab98 |
-| Macros | 18, R0 | 18, R0 | `place-c`, 0cdab98 |
+| Stream rate | 8 bytes a cycle | 8.000 | bench `test=workload`, 0b978e7 |
+| Stream delay | exactly 1,024 cycles | 1,024 on every beat | bench `test=workload`, 0b978e7 |
+| Decision latency | at most 12 cycles | 12 | bench `test=workload`, 0b978e7 |
+| Average chunk | about 256 bytes | 255.2 | bench `test=workload`, 0b978e7 |
+| Bench runs | all pass | 12 of 12 | `signoff run --only design,bench`, 0b978e7 |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20 | `signoff run --only mutants`, 0b978e7 |
+| Setup slack at SS, placed (ideal clocks, 5% derates, uncertainty) | within about 5% of 943 ps, and about 30 ps for the kit update | +27.1 ps, TNS 0 | `place-d`, 0b978e7 |
+| Utilization at the floorplan | 52% | 51.94% | `place-d`, 0b978e7 |
+| Outline | 2:1 | core 318.60 x 159.30 um | `place-d`, 0b978e7 |
+| SLVT share | at most 32% of instances | 0.38% | `place-d`, 0b978e7 |
+| Banned cells of the kit update | none | none | `place-d`, 0b978e7 |
+| Standard-cell instances | about 50,000 planned | 75,393 placed, without taps | `place-d`, 0b978e7 |
+| Macros | 18, R0, north row | 18, R0, north row | `place-d`, 0b978e7 |
+| Floorplan and scan targets | pins by edge, 16 chains, M1 to M7 | all met | `make check` on `place-d` |
 | Static IR drop | at most 3% | not measured | |
 | Hold at SS and FF | met | not measured (no clock tree) | |
 
@@ -60,7 +62,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/creede_dsc.toml --only lock,design,bench`, the
+It runs `signoff run signoff/creede_dsc.toml --only lock,design,bench,mutants`, the
 flow through global placement and scan stitching (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), `scripts/check_floorplan.py` and
@@ -97,7 +99,8 @@ final netlist belong to the routed design and are not written yet.
 ## Open
 
 - Clock trees, routing, fill, GDS and the whole `signoff` run in both modes.
-- Mutants and coverage are not yet in CI.
+- Mutants run in CI and catch 25 of the 30 drawn against a bar of 26; the
+  miss stands in `signoff/pending`. Coverage is not yet in CI.
 - Two ordering rules found by the Murphi models are not built (design review,
   rows 15 and 16).
 - Setup slack at placement is below the 30 ps that the kit update needs.
