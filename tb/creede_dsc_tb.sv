@@ -405,6 +405,7 @@ module creede_dsc_tb;
   longint        axi_errors_counted = 0;
   longint        spill_bursts_total = 0;
   longint        refill_bursts_total = 0;
+  longint        refill_done_edge [longint];
 
   // register port
   register_request_t register_queue[$];
@@ -821,6 +822,15 @@ module creede_dsc_tb;
     end
   endfunction
 
+  function automatic longint far_segment_of(int peer, byte_queue_t bytes);
+    bit [63:0] fingerprint;
+    fingerprint = fingerprint_of(bytes);
+    foreach (far_store[key])
+      if (far_store[key].peer == peer && far_store[key].fingerprint == fingerprint)
+        return segment_address(peer, key[25:6]);
+    return -1;
+  endfunction
+
   function automatic void far_reference(chunk_record chunk, bit [19:0] sequence_number, bit [5:0] offset);
     longint key;
     int distance;
@@ -1142,6 +1152,7 @@ module creede_dsc_tb;
       if (burst.beats == 16) begin
         void'(r_queue.pop_front());
         refill_bursts_total++;
+        refill_done_edge[burst.address] = edge_count;
         if (r_bursts_allowed > 0)
           r_bursts_allowed--;
         if (core_active())
@@ -1432,6 +1443,32 @@ module creede_dsc_tb;
     end while (status[3] && polls < 100);
     if (status[3])
       flag_error("STATUS bit 3 stayed high after a snapshot");
+  endtask
+
+  // a snapshot write and status reads, queued so that each request follows the previous acknowledge
+  task automatic snapshot_polls(int writes, int polls, output bit [31:0] status [$]);
+    int ids [$];
+    for (int index = 0; index < writes + polls; index++) begin
+      register_request_t request;
+      request.write = index < writes;
+      request.address = index < writes ? ADDRESS_SNAPSHOT : ADDRESS_STATUS;
+      request.data = 32'h1;
+      request.id = register_next_id;
+      request.check = 1'b0;
+      request.expected = '0;
+      request.mask = '0;
+      register_next_id++;
+      ids.push_back(request.id);
+      register_queue.push_back(request);
+    end
+    status.delete();
+    foreach (ids[index]) begin
+      while (!register_results.exists(ids[index]))
+        @(posedge rclk);
+      if (index >= writes)
+        status.push_back(register_results[ids[index]]);
+      register_results.delete(ids[index]);
+    end
   endtask
 
   task automatic expect_counters(longint chunks, longint new_chunks, longint references, longint literals, longint parked,
@@ -2326,6 +2363,8 @@ module creede_dsc_tb;
   task automatic test_parks();
     block_queue_t sent [4];
     block_queue_t segments;
+    longint joined_edge;
+    int refilled_hits;
     watchdog_limit = 28000;
     background_reads = 1'b1;
     wait_cycles(SWEEP_WAIT);
@@ -2387,30 +2426,50 @@ module creede_dsc_tb;
     stimulus_idle(300);
     wait_stimulus_done();
 
-    // a slot named by parked hits is not given to another refill: sixteen segments wait for their refills,
-    // hits that join the first one wait too, and hits on new segments arrive as its data returns
+    // a slot named by parked hits is not given to another refill: sixteen segments wait for their refills, hits
+    // on twelve of them join, and once the data has landed hits on four new segments look for a slot
     r_bursts_allowed = 0;
+    refill_done_edge.delete();
     for (int segment = 0; segment < 4; segment++)
       for (int peer = 0; peer < 4; peer++) begin
         build_chunk(sent[peer][64 * segment + 5].bytes, KIND_ANY);
         flush_all(peer);
       end
     wait_drained();
-    for (int index = 10; index < 18; index++)
-      build_reference(sent[0][index].bytes);
-    flush_all(0);
+    joined_edge = edge_count;
+    for (int segment = 0; segment < 3; segment++)
+      for (int peer = 0; peer < 4; peer++) begin
+        build_reference(sent[peer][64 * segment + 10].bytes);
+        flush_all(peer);
+      end
     separator(5);
-    stimulus_idle(4);
-    build_marker(70);
+    wait_stimulus_done();
+    wait_cycles(30);
+    r_bursts_allowed = -1;
+    wait_axi_quiet(3000);
+    r_bursts_allowed = 0;
     for (int peer = 0; peer < 4; peer++) begin
       build_chunk(sent[peer][64 * 4 + 5].bytes, KIND_ANY);
       flush_all(peer);
     end
+
+    // the joined segments are still resident
+    for (int segment = 0; segment < 3; segment++)
+      for (int peer = 0; peer < 4; peer++) begin
+        byte_queue_t bytes;
+        bytes = sent[peer][64 * segment + 20].bytes;
+        if (refill_done_edge.exists(far_segment_of(peer, bytes)))
+          build_reference(bytes);
+        else
+          build_chunk(bytes, KIND_ANY);
+        flush_all(peer);
+      end
     separator(5);
-    wait_marker(70);
-    r_bursts_allowed = 1;
-    wait_drained();
+    wait_stimulus_done();
+    if (edge_count + 20 >= joined_edge + DELAY - 8)
+      flag_error("bench: the hits on the joined segments came after the joined hits left");
     r_bursts_allowed = -1;
+    wait_drained();
     wait_axi_quiet(3000);
 
     // sixteen parked hits on one segment and one on each of fifteen others, then only the first refill returns
@@ -2452,12 +2511,38 @@ module creede_dsc_tb;
 
     // the same hits once the refills have landed
     stimulus_idle(400);
+    wait_stimulus_done();
+    wait_axi_quiet(3000);
+    refill_done_edge.delete();
     for (int segment = 0; segment < 5; segment++)
       for (int peer = 0; peer < 4; peer++) begin
         build_chunk(sent[peer][64 * segment + 3].bytes, KIND_ANY);
         flush_all(peer);
       end
     separator(5);
+
+    // a parked hit whose refill lands long before its egress leaves as a reference
+    wait_stimulus_done();
+    wait_axi_quiet(1000);
+    refilled_hits = 0;
+    foreach (egress_queue[index]) begin
+      chunk_record chunk;
+      longint address;
+      chunk = egress_queue[index];
+      if (chunk.end_kind == END_OPEN || chunk.length < MINIMUM_CHUNK || chunk.peer > 3)
+        continue;
+      address = far_segment_of(chunk.peer, chunk.bytes);
+      if (address < 0 || !refill_done_edge.exists(address))
+        continue;
+      if (chunk.start_edge + DELAY - edge_count > 200 && planned_set_load[chunk.fingerprint[8:0]] <= 4) begin
+        chunk.expect_kind = KIND_REFERENCE;
+        refilled_hits++;
+      end
+    end
+
+    wait_drained();
+    if (refilled_hits == 0)
+      flag_error("bench: no parked hit of the last case was refilled in time");
   endtask
 
   task automatic test_idle_peer();
@@ -2556,6 +2641,7 @@ module creede_dsc_tb;
     bit sweep_seen;
     int polls;
     longint saved [8];
+    bit [31:0] polls_seen [$];
     watchdog_limit = 14000;
     wait_cycles(SWEEP_WAIT);
 
@@ -2642,6 +2728,28 @@ module creede_dsc_tb;
     saved = '{count_new + count_reference + count_literal_fingerprinted, count_new, count_reference,
               count_literal_fingerprinted, 2, spills_counted, refills_counted, axi_errors_counted};
     take_snapshot();
+    expect_counters(saved[0], saved[1], saved[2], saved[3], saved[4], saved[5], saved[6], saved[7]);
+
+    // lone snapshots at varied rclk phases
+    // with none under way, the request and the two synchronizers take three rclk cycles, so bit 3 is high on
+    // the first status read after the write and low on the second
+    for (int round = 0; round < 8; round++) begin
+      repeat (3 + round) @(posedge rclk);
+      snapshot_polls(1, 2, polls_seen);
+      if (!polls_seen[0][3] || polls_seen[1][3])
+        flag_error($sformatf("STATUS bit 3 read %b, %b after a lone snapshot, expected 1, 0", polls_seen[0][3],
+                             polls_seen[1][3]));
+      register_expect(ADDRESS_CHUNKS + 16'(4 * round), 32'(saved[round]));
+    end
+
+    // snapshots back to back and in the first cycles after one completes
+    snapshot_polls(2, 8, polls_seen);
+    if (polls_seen[7][3])
+      flag_error("STATUS bit 3 stayed high after two snapshots back to back");
+    snapshot_polls(1, 2, polls_seen);
+    snapshot_polls(1, 8, polls_seen);
+    if (polls_seen[7][3])
+      flag_error("STATUS bit 3 stayed high after a snapshot that followed another");
     expect_counters(saved[0], saved[1], saved[2], saved[3], saved[4], saved[5], saved[6], saved[7]);
 
     // rrst_n clears the counter registers, not the counts

@@ -31,7 +31,7 @@ specification against what has been measured.
 | Decision latency | at most 12 cycles | 12 | bench `test=workload`, 0b978e7 |
 | Average chunk | about 256 bytes | 255.2 | bench `test=workload`, 0b978e7 |
 | Bench runs | all pass | 12 of 12 | `signoff run --only design,bench`, 0b978e7 |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20 | `signoff run --only mutants`, 0b978e7 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff run --only mutants`, this commit's bench |
 | Setup slack at SS, placed (ideal clocks, 5% derates, uncertainty) | within about 5% of 943 ps, and about 30 ps for the kit update | +27.1 ps, TNS 0 | `place-d`, 0b978e7 |
 | Utilization at the floorplan | 52% | 51.94% | `place-d`, 0b978e7 |
 | Outline | 2:1 | core 318.60 x 159.30 um | `place-d`, 0b978e7 |
@@ -99,8 +99,11 @@ final netlist belong to the routed design and are not written yet.
 ## Open
 
 - Clock trees, routing, fill, GDS and the whole `signoff` run in both modes.
-- Mutants run in CI and catch 25 of the 30 drawn against a bar of 26; the
-  miss stands in `signoff/pending`. Coverage is not yet in CI.
+- Mutants run in CI (27 of 30 caught). Three survivors are left: an inverted
+  clock-gate clock on one decision-queue entry, a delay-line address bit
+  inverted at every access, and the egress fill count that the rule 5 check
+  reads, which no traffic that keeps the rules can reach. Coverage is not
+  yet in CI.
 - Two ordering rules found by the Murphi models are not built (design review,
   rows 15 and 16).
 - Setup slack at placement is below the 30 ps that the kit update needs.
