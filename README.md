@@ -31,7 +31,7 @@ specification against what has been measured.
 | Decision latency | at most 12 cycles | 12 | bench `test=workload`, 0b978e7 |
 | Average chunk | about 256 bytes | 255.2 | bench `test=workload`, 0b978e7 |
 | Bench runs | all pass | 12 of 12 | `signoff run --only design,bench`, 0b978e7 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff run --only mutants`, this commit's bench |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff run --only mutants`, f47d369 |
 | Setup slack at SS, placed (ideal clocks, 5% derates, uncertainty) | within about 5% of 943 ps, and about 30 ps for the kit update | +27.1 ps, TNS 0 | `place-d`, 0b978e7 |
 | Utilization at the floorplan | 52% | 51.94% | `place-d`, 0b978e7 |
 | Outline | 2:1 | core 318.60 x 159.30 um | `place-d`, 0b978e7 |
