@@ -7,7 +7,7 @@ FLOW_DIR ?= build/flow
 THREADS ?= 8
 CPUS ?= 0-$(shell expr $(THREADS) - 1)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 design_field = $(shell python3 -c 'import json; design = json.load(open("$(DESIGN)")); print($(1))')
 TOP := $(call design_field,design["top"])
@@ -22,13 +22,18 @@ logged = $(1) > $(LOG) 2>&1 || { tail -n 30 $(LOG); exit 1; }
 
 -include model/model.mk
 
-.PHONY: synth floorplan pdn scan place picture check check-floorplan early ci ci-signoff ci-flow ci-layout clean-flow FORCE
+.PHONY: synth floorplan pdn scan place cts groute route finish gds picture signoff check check-floorplan early ci ci-signoff ci-flow ci-layout clean-flow FORCE
 
 synth: $(FLOW_DIR)/synth.v $(FLOW_DIR)/reports/synth_cells.txt
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 scan: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/place.odb
+cts: $(FLOW_DIR)/cts.odb
+groute: $(FLOW_DIR)/groute.odb
+route: $(FLOW_DIR)/route.odb
+finish: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
 picture: $(FLOW_DIR)/reports/place.png
 
 # a stage reruns only when the content of its inputs changes: its hash file is rewritten only then
@@ -79,6 +84,45 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.hash
 	$(call logged,$(OPENROAD) flow/place.tcl)
 	python3 scripts/check_cells.py $(FLOW_DIR)/place.v
 
+$(FLOW_DIR)/cts.hash: $(KIT) flow/cts.tcl flow/cts_settings.tcl flow/cts_procs.tcl $(SDC) $(FLOW_DIR)/place.odb FORCE
+	$(hash_inputs)
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash
+	$(call logged,$(OPENROAD) flow/cts.tcl)
+
+ROUTE_FLOW := $(KIT) flow/cts_settings.tcl flow/cts_procs.tcl flow/route_settings.tcl $(SDC)
+
+$(FLOW_DIR)/groute.hash: $(ROUTE_FLOW) flow/groute.tcl $(FLOW_DIR)/cts.odb FORCE
+	$(hash_inputs)
+$(FLOW_DIR)/groute.odb: $(FLOW_DIR)/groute.hash
+	$(call logged,$(OPENROAD) flow/groute.tcl)
+
+$(FLOW_DIR)/route.hash: $(ROUTE_FLOW) flow/droute.tcl $(FLOW_DIR)/groute.odb FORCE
+	$(hash_inputs)
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
+	$(call logged,$(OPENROAD) flow/droute.tcl)
+
+$(FLOW_DIR)/final.hash: $(ROUTE_FLOW) flow/finish.tcl $(FLOW_DIR)/route.odb FORCE
+	$(hash_inputs)
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.hash
+	$(call logged,$(OPENROAD) flow/finish.tcl)
+	python3 scripts/check_cells.py $(FLOW_DIR)/final.v
+
+# the GDS streamed from the final DEF, with the LEFs by absolute path and the cells kept as instances; the SRAMs have no layout
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(FLOW_DIR)/kit/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(GDS_LEFS) --reference-dir $(FLOW_DIR)
+
+$(FLOW_DIR)/final.gds: LOG = $(FLOW_DIR)/logs/gds.log
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/kit/klayout.lyt
+	$(call logged,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(FLOW_DIR)/final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/kit/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+
 $(FLOW_DIR)/reports/place.png: LOG = $(FLOW_DIR)/logs/picture.log
 $(FLOW_DIR)/reports/place.png: $(FLOW_DIR)/place.odb flow/picture.tcl
 	$(call logged,$(OPENROAD_PICTURE) flow/picture.tcl)
@@ -92,6 +136,22 @@ check-floorplan:
 check: check-floorplan
 	python3 scripts/check_cells.py $(FLOW_DIR)/synth.v
 	if [ -f $(FLOW_DIR)/place.v ]; then python3 scripts/check_cells.py $(FLOW_DIR)/place.v; fi
+
+# the whole sign-off: rebuild to GDS, the command in every group and both modes, and the project's own checks
+SIGNOFF_OUT ?= build/signoff/whole
+SIGNOFF_SUMMARY := $(FLOW_DIR)/reports/signoff_summary.txt
+verdict = if $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1; then echo "PASS  $(1)"; else echo "FAIL  $(1) (see $(FLOW_DIR)/logs/$(1).log)"; fi >> $(SIGNOFF_SUMMARY)
+
+signoff: gds
+	@rm -f $(SIGNOFF_SUMMARY)
+	@$(call verdict,signoff,signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT))
+	@tail -n 1 $(FLOW_DIR)/logs/signoff.log >> $(SIGNOFF_SUMMARY)
+	@$(call verdict,check_floorplan,$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/final.odb)
+	@$(call verdict,check_cells,python3 scripts/check_cells.py $(FLOW_DIR)/final.v)
+	@$(call verdict,scan_shift,$(MAKE) scan-shift)
+	@$(call verdict,reset_sim,$(MAKE) reset-sim)
+	@cat $(SIGNOFF_SUMMARY)
+	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 
 early:
 	signoff run signoff/$(TOP).toml --early $(PLACED) --out $(FLOW_DIR)/early

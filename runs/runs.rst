@@ -56,6 +56,24 @@ routing overflow (share of tiles). Area is standard cells and macros.
      - 1.48%
      - not run
      - 26,817
+   * - ``cts-a``
+     - this commit
+     - clock tree and repair
+     - -173.1
+     - -11,429
+     - -60.3 ps
+     - not run
+     - not run
+     - 29,296
+   * - ``cts-b``
+     - this commit
+     - clock tree and repair, database not written
+     - -71.5
+     - not read
+     - -57.6 ps
+     - not run
+     - not run
+     - not read
 
 Records
 =======
@@ -63,3 +81,4 @@ Records
 * ``place-a.rst``: the first placement of the full design.
 * ``place-c.rst``: the placement that set ``PARK_DEPTH`` and the size.
 * ``place-d.rst``: ingress registers kept ahead of the Gear tables.
+* ``cts-a.rst``: the first clock trees, SRAM clocks and ``scan_en`` (with ``cts-b``).

@@ -1,0 +1,49 @@
+# clock trees for clk and rclk, then setup and hold repair in mode func with propagated clocks
+source flow/kit.tcl
+read_db $flow_dir/place.odb
+source flow/kit_rules.tcl
+source flow/cts_settings.tcl
+source flow/cts_procs.tcl
+
+read_sdc constraints/creede_dsc_func.sdc
+set_wire_rc -clock -layer $clock_wire_layer
+
+# the tree builder would give the SRAMs a macro tree of their own: take their clock pins off first
+set sram_pins [disconnect_sram_clocks $sram_masters $sram_clock_pin]
+puts "CTS: [llength $sram_pins] SRAM clock pins taken off the clock net"
+
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets
+
+# and hung, each through a buffer of its own, on the register tree
+hang_sram_clocks $sram_pins $sram_clock_port $sram_clock_buffer $sram_clock_buffer_offset
+
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+write_db $flow_dir/cts_tree.odb
+
+# the constraints again, now with the built tree
+set ::clock_tree_built 1
+read_sdc constraints/creede_dsc_func.sdc
+free_scan_enable
+estimate_parasitics -placement
+
+set reports $flow_dir/reports
+report_tree $reports/cts_tree_before_repair.txt
+
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply_pins
+
+write_db $flow_dir/cts.odb
+
+estimate_parasitics -placement
+report_tree $reports/cts_tree.txt
+report_slack_summary $reports/cts_summary.txt cts

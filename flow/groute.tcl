@@ -1,0 +1,37 @@
+# global route on M2 to M7, then setup and hold repair on global-route parasitics
+source flow/kit.tcl
+read_db $flow_dir/cts.odb
+source flow/kit_rules.tcl
+source flow/cts_settings.tcl
+source flow/route_settings.tcl
+source flow/cts_procs.tcl
+
+set ::clock_tree_built 1
+read_sdc constraints/creede_dsc_func.sdc
+free_scan_enable
+
+set reports $flow_dir/reports
+pin_access
+global_route -congestion_iterations $congestion_iterations \
+  -congestion_report_file $reports/groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_slack_summary $reports/groute_before_repair.txt groute_before_repair
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_repaired.rpt
+
+repair_antennas
+check_antennas
+check_placement -verbose
+global_connect
+check_supply_pins
+
+write_db $flow_dir/groute.odb
+
+estimate_parasitics -global_routing
+report_tree $reports/groute_tree.txt
+report_slack_summary $reports/groute_summary.txt groute

@@ -19,10 +19,11 @@ design review table is `doc/design_review.rst`.
 
 ## Status
 
-The design is placed at full size and is not signed off. Routing, clock
-trees, GDS and the whole sign-off run are still to come, so every check of
-`signoff` past placement is open. The table lists the targets of the
-specification against what has been measured.
+The design is placed at full size, with clock trees built, and is not signed
+off. Routing, fill and GDS are written as flow stages but have not yet run
+on the full design, so every check of `signoff` that reads the final
+database or GDS is open. The table lists the targets of the specification
+against what has been measured.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -31,8 +32,10 @@ specification against what has been measured.
 | Decision latency | at most 12 cycles | 12 | bench `test=workload`, 0b978e7 |
 | Average chunk | about 256 bytes | 255.2 | bench `test=workload`, 0b978e7 |
 | Bench runs | all pass | 12 of 12 | `signoff run --only design,bench`, 0b978e7 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.1% of branches | `signoff run --only coverage`, f94c882 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff run --only mutants`, f47d369 |
 | Setup slack at SS, placed (ideal clocks, 5% derates, uncertainty) | within about 5% of 943 ps, and about 30 ps for the kit update | +27.1 ps, TNS 0 | `place-d`, 0b978e7 |
+| Setup and hold after the clock tree (SS setup, FF hold, placement parasitics) | met | setup -71.5 ps, hold -57.6 ps after 14,995 hold buffers | `cts-b` (repair_timing log), this commit |
 | Utilization at the floorplan | 52% | 51.94% | `place-d`, 0b978e7 |
 | Outline | 2:1 | core 318.60 x 159.30 um | `place-d`, 0b978e7 |
 | SLVT share | at most 32% of instances | 0.38% | `place-d`, 0b978e7 |
@@ -41,7 +44,23 @@ specification against what has been measured.
 | Macros | 18, R0, north row | 18, R0, north row | `place-d`, 0b978e7 |
 | Floorplan and scan targets | pins by edge, 16 chains, M1 to M7 | all met | `make check` on `place-d` |
 | Static IR drop | at most 3% | not measured | |
-| Hold at SS and FF | met | not measured (no clock tree) | |
+
+## RTL freeze
+
+The RTL is frozen at the commit that adds this section, whose `rtl/` is that of
+0cdab98. Synthesis gives 73,888 cells (`build/flow/reports/synth_cells.txt`,
+run `place-d`), with `PARK_DEPTH` 16. The outline that 52% gives from this
+RTL is held from here on.
+
+| Outline | Width (um) | Height (um) | Area (um2) |
+|---|---|---|---|
+| Die | 322.92 | 163.62 | 52,836.2 |
+| Core | 318.60 | 159.30 | 50,753.0 |
+
+From the freeze on, a change to the RTL needs a reason from a report, a
+review or a failing test, written in its commit. Two rows of the design
+review (15 and 16) are such reasons: their ordering rules are specified and
+not yet built.
 
 The planned size of about 50,000 instances is not reached at any
 `PARK_DEPTH` from 16 to 48. The design plan, section Size, gives the figures
@@ -62,7 +81,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/creede_dsc.toml --only lock,design,bench,mutants`, the
+It runs `signoff run signoff/creede_dsc.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement and scan stitching (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), `scripts/check_floorplan.py` and
@@ -73,6 +92,8 @@ or an unconnected supply), `scripts/check_floorplan.py` and
 |---|---|
 | `make synth` | Yosys synthesis to `build/flow/synth.v` and a cell report |
 | `make floorplan`, `pdn`, `scan`, `place` | one OpenROAD script a stage, each writing its database in `build/flow` |
+| `make cts`, `groute`, `route`, `finish`, `gds` | clock trees and repair, global and detailed routing, fill and the final views, GDS |
+| `make signoff` | the whole `signoff` run with its own `--out`, and the own checks, with a summary of verdicts |
 | `make picture` | the placement picture |
 | `make check` | the floorplan, scan, Vt and banned-cell checks |
 | `make early` | `signoff run --early` on the placed database |
@@ -98,12 +119,25 @@ final netlist belong to the routed design and are not written yet.
 
 ## Open
 
-- Clock trees, routing, fill, GDS and the whole `signoff` run in both modes.
+- Clock trees: the stage runs (`make cts`), but setup (-71.5 ps) and hold
+  (-57.6 ps) are not met after it (`cts-b`, `runs/cts-a.rst`). The SRAM
+  clocks arrive late and the scan chains need stitching again after the tree.
+- Routing, fill, the final database, DEF, netlist and GDS are written as
+  stages (`make groute route finish gds`) and have not run on the full
+  design. `make signoff` runs the whole `signoff` command and the own checks
+  after them, and has not run. No `signoff/pending` file exists yet, since
+  no whole run has given its misses.
+- The scan shift simulation of every chain, the four-state reset simulation
+  and a skew and insertion limit check are not written. The flow reports
+  skew and insertion delay at each stage from `report_clock_skew` and
+  `report_clock_latency`.
 - Mutants run in CI (27 of 30 caught). Three survivors are left: an inverted
   clock-gate clock on one decision-queue entry, a delay-line address bit
   inverted at every access, and the egress fill count that the rule 5 check
-  reads, which no traffic that keeps the rules can reach. Coverage is not
-  yet in CI.
+  reads, which no traffic that keeps the rules can reach. Coverage runs in
+  CI. Its uncovered lines are the AXI hold registers for a request that
+  meets a stalled ready, one spill wait, and the saturation of a held
+  lookup's age.
 - Two ordering rules found by the Murphi models are not built (design review,
   rows 15 and 16).
 - Setup slack at placement is below the 30 ps that the kit update needs.
