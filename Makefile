@@ -21,6 +21,7 @@ LOG = $(FLOW_DIR)/logs/$(basename $(notdir $@)).log
 logged = $(1) > $(LOG) 2>&1 || { tail -n 30 $(LOG); exit 1; }
 
 -include model/model.mk
+include scripts/checks.mk
 
 .PHONY: synth floorplan pdn scan place cts groute route finish gds picture signoff check check-floorplan early ci ci-signoff ci-flow ci-layout clean-flow FORCE
 

@@ -1,0 +1,46 @@
+NETLIST ?= $(FLOW_DIR)/final.v
+CHAINS ?= $(FLOW_DIR)/scan_chains.tsv
+OWN_DIR ?= $(FLOW_DIR)/own
+OWN := PYTHONDONTWRITEBYTECODE=1 taskset -c $(CPUS) python3
+
+.PHONY: own-checks scan-shift reset-sim own-checks-bad bad-scan-bypass bad-reset-unknown-d bad-reset-none
+
+own-checks: scan-shift reset-sim
+
+scan-shift:
+	$(OWN) scripts/scan_shift.py $(NETLIST) --chains $(CHAINS) --out $(OWN_DIR)/scan_shift
+
+reset-sim:
+	$(OWN) scripts/reset_sim.py $(NETLIST) --out $(OWN_DIR)/reset_sim
+
+# each check must fail on a copy of the netlist with one known fault, and on a run without reset
+own-checks-bad: bad-scan-bypass bad-reset-unknown-d bad-reset-none
+	@echo "PASS: own checks fail as they must on every bad input"
+
+BYPASS_CHAIN := 7
+BYPASS_POSITION := 700
+
+bad-scan-bypass:
+	@mkdir -p $(OWN_DIR)
+	$(OWN) scripts/break_netlist.py $(NETLIST) $(OWN_DIR)/bypass.v --chains $(CHAINS) --bypass $(BYPASS_CHAIN):$(BYPASS_POSITION)
+	if $(OWN) scripts/scan_shift.py $(OWN_DIR)/bypass.v --chains $(CHAINS) --out $(OWN_DIR)/scan_shift_bypass \
+	  | tee $(OWN_DIR)/scan_shift_bypass.txt; then echo "FAIL: scan shift passes a bypassed chain"; exit 1; fi
+	@grep -q '^ *$(BYPASS_CHAIN) .*FAIL$$' $(OWN_DIR)/scan_shift_bypass.txt
+	@echo "PASS: scan shift fails with flop $(BYPASS_POSITION) of chain $(BYPASS_CHAIN) bypassed:" \
+	  "$$(grep '^ *$(BYPASS_CHAIN) ' $(OWN_DIR)/scan_shift_bypass.txt | tr -s ' ')"
+
+bad-reset-unknown-d:
+	@mkdir -p $(OWN_DIR)
+	$(OWN) scripts/break_netlist.py $(NETLIST) $(OWN_DIR)/unknown_d.v --unknown-d m_axis_tvalid
+	if $(OWN) scripts/reset_sim.py $(OWN_DIR)/unknown_d.v --out $(OWN_DIR)/reset_sim_unknown_d \
+	  | tee $(OWN_DIR)/reset_sim_unknown_d.txt; then echo "FAIL: reset simulation passes an unknown flop"; exit 1; fi
+	@grep -q '^m_axis_tvalid .*FAIL$$' $(OWN_DIR)/reset_sim_unknown_d.txt
+	@echo "PASS: reset simulation fails with an unknown D on the m_axis_tvalid flop:" \
+	  "$$(grep '^m_axis_tvalid ' $(OWN_DIR)/reset_sim_unknown_d.txt | tr -s ' ')"
+
+bad-reset-none:
+	@mkdir -p $(OWN_DIR)
+	if $(OWN) scripts/reset_sim.py $(NETLIST) --reset-rclk-cycles 0 --out $(OWN_DIR)/reset_sim_none \
+	  | tee $(OWN_DIR)/reset_sim_none.txt; then echo "FAIL: reset simulation passes a run without reset"; exit 1; fi
+	@grep -q '^FAIL: reset simulation, .*no reset' $(OWN_DIR)/reset_sim_none.txt
+	@echo "PASS: reset simulation fails without reset: $$(grep '^FAIL: reset' $(OWN_DIR)/reset_sim_none.txt)"

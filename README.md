@@ -111,11 +111,12 @@ measure, and each has been seen to fail on a bad input.
 |---|---|
 | `scripts/check_floorplan.py` | utilization, macro orientation and place, halos, pin sides by interface, 16 chains (15 on `clk`, one on `rclk`), routing layers |
 | `scripts/check_cells.py` | SLVT share of instances, no xp33 cell, no SLVT flip-flop, latch or clock gate |
+| `scripts/scan_shift.py` (`make scan-shift`) | a pattern shifted through each of the 16 chains of a netlist in Icarus, out after exactly the chain's length with the chain's inversion, against `scan_chains.tsv` |
+| `scripts/reset_sim.py` (`make reset-sim`) | a four-state Icarus run of a netlist from power-up with both resets, where no control output may be unknown after reset |
+| `make own-checks-bad` | both simulations on a netlist with one chain bypassed, a control flop with an unknown input, and a run without reset, which must each fail |
 | `model/test_model.py` | the reference model against known answers |
 
-The block is flat, so there is no flat timing script across levels. The scan
-shift simulation of every chain and the four-state reset simulation of the
-final netlist belong to the routed design and are not written yet.
+The block is flat, so there is no flat timing script across levels.
 
 ## Open
 
@@ -127,8 +128,14 @@ final netlist belong to the routed design and are not written yet.
   design. `make signoff` runs the whole `signoff` command and the own checks
   after them, and has not run. No `signoff/pending` file exists yet, since
   no whole run has given its misses.
-- The scan shift simulation of every chain, the four-state reset simulation
-  and a skew and insertion limit check are not written. The flow reports
+- The scan shift and four-state reset simulations pass on the placed netlist
+  of `place-d` and on a netlist written from the clock tree stage of `cts-b`
+  (16 chains, 22,369 flip-flops; eight control outputs known from the eighth
+  clock edge of reset), and fail on each bad input. They have not run on a
+  final netlist. They use the kit's RVT cell models renamed at run time and
+  an SRAM model of the project's own (`tests/cases/fakeram_models.v`), in
+  zero-delay simulation, and the scan shift takes about 20 minutes. A skew
+  and insertion limit check is not written. The flow reports
   skew and insertion delay at each stage from `report_clock_skew` and
   `report_clock_latency`.
 - Mutants run in CI (27 of 30 caught). Three survivors are left: an inverted
