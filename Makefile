@@ -85,7 +85,10 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.hash
 	$(call logged,$(OPENROAD) flow/place.tcl)
 	python3 scripts/check_cells.py $(FLOW_DIR)/place.v
 
-$(FLOW_DIR)/cts.hash: $(KIT) flow/cts.tcl flow/cts_settings.tcl flow/cts_procs.tcl $(SDC) $(FLOW_DIR)/place.odb FORCE
+$(FLOW_DIR)/scan_chains.tsv: $(FLOW_DIR)/scan.odb ;
+
+$(FLOW_DIR)/cts.hash: $(KIT) flow/cts.tcl flow/cts_settings.tcl flow/cts_procs.tcl flow/scan_settings.tcl $(SDC) \
+  $(FLOW_DIR)/place.odb $(FLOW_DIR)/scan_chains.tsv FORCE
 	$(hash_inputs)
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash
 	$(call logged,$(OPENROAD) flow/cts.tcl)
@@ -151,6 +154,7 @@ signoff: gds
 	@$(call verdict,check_cells,python3 scripts/check_cells.py $(FLOW_DIR)/final.v)
 	@$(call verdict,scan_shift,$(MAKE) scan-shift)
 	@$(call verdict,reset_sim,$(MAKE) reset-sim)
+	@$(call verdict,clock_tree,$(MAKE) clock-tree)
 	@cat $(SIGNOFF_SUMMARY)
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 

@@ -530,6 +530,16 @@ its pin.
        so the AXI master clears its outstanding counts at once instead of
        draining, and the configuration copies take their reset values.
 
+Both clock trees are built by the flow, and ``clk`` has these targets at SS:
+its latest arrival at a flip-flop or SRAM at most 500 ps, so that the 5%
+derate on the unshared part of a path costs at most 25 ps; the spread of
+arrivals at its flip-flops at most 120 ps; and every SRAM clock between
+100 ps before and 20 ps after the flip-flops' mean arrival. The SRAMs are
+clocked early on purpose, because their read paths into the decision logic
+are the longest in the block. ``rclk`` has at most 300 ps of insertion and
+120 ps of spread. The flow reports arrivals at every clock pin, and
+``scripts/check_clock_tree.py`` holds them to these targets.
+
 Every flip-flop is scanned (16 chains, chains 0 to 14 on ``clk``, chain 15
 on ``rclk``) and every register bank with an enable is clock gated through
 ``cdsc_clock_gate``, whose test enable is ``scan_en``. No chain ends on a

@@ -4,6 +4,7 @@ read_db $flow_dir/place.odb
 source flow/kit_rules.tcl
 source flow/cts_settings.tcl
 source flow/cts_procs.tcl
+source flow/scan_settings.tcl
 
 read_sdc constraints/creede_dsc_func.sdc
 set_wire_rc -clock -layer $clock_wire_layer
@@ -16,11 +17,24 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 
-# and hung, each through a buffer of its own, on the register tree
-hang_sram_clocks $sram_pins $sram_clock_port $sram_clock_buffer $sram_clock_buffer_offset
+# and hung on the register tree, each by a string of buffers
+hang_sram_clocks $sram_pins $sram_clock_port $sram_clock_buffer $sram_clock_spacing $sram_clock_levels $sram_clock_lead
+
+set gates [get_cells $delayed_gates]
+if {![llength $gates]} {
+  error "no clock gate matches $delayed_gates"
+}
+foreach gate $gates {
+  set name [regsub -all {[.\[\]]} [get_full_name $gate] _]
+  insert_buffer -buffer_cell $gate_delay_cell -load_pins [get_pins [get_full_name $gate]/CLK] \
+    -buffer_name ${name}_clock_delay -net_name ${name}_clock_delayed
+}
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement
+
+# shift paths stay inside one clock leaf wherever they can
+restitch_scan_chains $flow_dir/scan_chains.tsv $flow_dir/cts_scan_chains.tsv $synchronizer_first_stage
 write_db $flow_dir/cts_tree.odb
 
 # the constraints again, now with the built tree

@@ -20,7 +20,9 @@ read_sdc constraints/creede_dsc_func.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $flow_dir/final.spef
-read_spef $flow_dir/final.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $flow_dir/final.spef
+}
 
 set reports $flow_dir/reports
 report_tree $reports/final_tree.txt

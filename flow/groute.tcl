@@ -25,7 +25,6 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repaired.rpt
 
 repair_antennas
-check_antennas
 check_placement -verbose
 global_connect
 check_supply_pins

@@ -57,7 +57,7 @@ routing overflow (share of tiles). Area is standard cells and macros.
      - not run
      - 26,817
    * - ``cts-a``
-     - this commit
+     - 7efeaf5
      - clock tree and repair
      - -173.1
      - -11,429
@@ -66,7 +66,7 @@ routing overflow (share of tiles). Area is standard cells and macros.
      - not run
      - 29,296
    * - ``cts-b``
-     - this commit
+     - 7efeaf5
      - clock tree and repair, database not written
      - -71.5
      - not read
@@ -74,6 +74,24 @@ routing overflow (share of tiles). Area is standard cells and macros.
      - not run
      - not run
      - not read
+   * - ``cts-c``
+     - this commit
+     - clock tree and repair
+     - -20.3
+     - -215.0
+     - +8.8 ps
+     - not run
+     - not run
+     - 28,255
+   * - ``cts-d``
+     - this commit
+     - clock tree and repair
+     - +13.5
+     - 0
+     - +8.8 ps
+     - not run
+     - not run
+     - 28,245
 
 Records
 =======
@@ -82,3 +100,4 @@ Records
 * ``place-c.rst``: the placement that set ``PARK_DEPTH`` and the size.
 * ``place-d.rst``: ingress registers kept ahead of the Gear tables.
 * ``cts-a.rst``: the first clock trees, SRAM clocks and ``scan_en`` (with ``cts-b``).
+* ``cts-c.rst``: chains restitched by clock leaf, SRAM clock strings and the W gates' delay (with ``cts-d``).

@@ -1,11 +1,18 @@
 NETLIST ?= $(FLOW_DIR)/final.v
-CHAINS ?= $(FLOW_DIR)/scan_chains.tsv
+CHAINS ?= $(FLOW_DIR)/cts_scan_chains.tsv
 OWN_DIR ?= $(FLOW_DIR)/own
 OWN := PYTHONDONTWRITEBYTECODE=1 taskset -c $(CPUS) python3
 
-.PHONY: own-checks scan-shift reset-sim own-checks-bad bad-scan-bypass bad-reset-unknown-d bad-reset-none
+.PHONY: own-checks scan-shift reset-sim clock-tree own-checks-bad bad-scan-bypass bad-reset-unknown-d bad-reset-none bad-clock-tree
 
-own-checks: scan-shift reset-sim
+own-checks: scan-shift reset-sim clock-tree
+
+# latest arrival and spread of latest arrivals at SS, in ps, at the flip-flops and SRAMs of each clock
+CLOCK_LIMITS := --limit clk:500:120 --limit rclk:300:120
+ARRIVALS ?= $(FLOW_DIR)/reports/final_tree_arrivals.txt
+
+clock-tree:
+	$(OWN) scripts/check_clock_tree.py $(ARRIVALS) $(CLOCK_LIMITS)
 
 scan-shift:
 	$(OWN) scripts/scan_shift.py $(NETLIST) --chains $(CHAINS) --out $(OWN_DIR)/scan_shift
@@ -14,7 +21,7 @@ reset-sim:
 	$(OWN) scripts/reset_sim.py $(NETLIST) --out $(OWN_DIR)/reset_sim
 
 # each check must fail on a copy of the netlist with one known fault, and on a run without reset
-own-checks-bad: bad-scan-bypass bad-reset-unknown-d bad-reset-none
+own-checks-bad: bad-scan-bypass bad-reset-unknown-d bad-reset-none bad-clock-tree
 	@echo "PASS: own checks fail as they must on every bad input"
 
 BYPASS_CHAIN := 7
@@ -44,3 +51,9 @@ bad-reset-none:
 	  | tee $(OWN_DIR)/reset_sim_none.txt; then echo "FAIL: reset simulation passes a run without reset"; exit 1; fi
 	@grep -q '^FAIL: reset simulation, .*no reset' $(OWN_DIR)/reset_sim_none.txt
 	@echo "PASS: reset simulation fails without reset: $$(grep '^FAIL: reset' $(OWN_DIR)/reset_sim_none.txt)"
+
+# an SRAM clocked 150 ps after the flip-flops' earliest arrival
+bad-clock-tree:
+	if $(OWN) scripts/check_clock_tree.py tests/cases/clock_arrivals_late_sram.txt $(CLOCK_LIMITS); then \
+	  echo "FAIL: clock tree check passes a late SRAM clock"; exit 1; fi
+	@echo "PASS: clock tree check fails on a late SRAM clock"

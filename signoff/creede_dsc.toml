@@ -26,41 +26,41 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan stage swaps every flop for its scan twin, stitches the chains and gives the inferred clock gates scan_en as test enable"
 
-# feed points on the block's M9 supply pins, two a strap at a quarter and three quarters of the height
+# feed points on the block's M9 supply pins, two a strap at a quarter and three quarters of the core height (159.30 um from 2.16)
 [power]
 sources.VDD = [
-  ["M9", 9.36, 42.66], ["M9", 9.36, 123.66],
-  ["M9", 30.96, 42.66], ["M9", 30.96, 123.66],
-  ["M9", 52.56, 42.66], ["M9", 52.56, 123.66],
-  ["M9", 74.16, 42.66], ["M9", 74.16, 123.66],
-  ["M9", 95.76, 42.66], ["M9", 95.76, 123.66],
-  ["M9", 117.36, 42.66], ["M9", 117.36, 123.66],
-  ["M9", 138.96, 42.66], ["M9", 138.96, 123.66],
-  ["M9", 160.56, 42.66], ["M9", 160.56, 123.66],
-  ["M9", 182.16, 42.66], ["M9", 182.16, 123.66],
-  ["M9", 203.76, 42.66], ["M9", 203.76, 123.66],
-  ["M9", 225.36, 42.66], ["M9", 225.36, 123.66],
-  ["M9", 246.96, 42.66], ["M9", 246.96, 123.66],
-  ["M9", 268.56, 42.66], ["M9", 268.56, 123.66],
-  ["M9", 290.16, 42.66], ["M9", 290.16, 123.66],
-  ["M9", 311.76, 42.66], ["M9", 311.76, 123.66],
+  ["M9", 9.36, 41.99], ["M9", 9.36, 121.64],
+  ["M9", 30.96, 41.99], ["M9", 30.96, 121.64],
+  ["M9", 52.56, 41.99], ["M9", 52.56, 121.64],
+  ["M9", 74.16, 41.99], ["M9", 74.16, 121.64],
+  ["M9", 95.76, 41.99], ["M9", 95.76, 121.64],
+  ["M9", 117.36, 41.99], ["M9", 117.36, 121.64],
+  ["M9", 138.96, 41.99], ["M9", 138.96, 121.64],
+  ["M9", 160.56, 41.99], ["M9", 160.56, 121.64],
+  ["M9", 182.16, 41.99], ["M9", 182.16, 121.64],
+  ["M9", 203.76, 41.99], ["M9", 203.76, 121.64],
+  ["M9", 225.36, 41.99], ["M9", 225.36, 121.64],
+  ["M9", 246.96, 41.99], ["M9", 246.96, 121.64],
+  ["M9", 268.56, 41.99], ["M9", 268.56, 121.64],
+  ["M9", 290.16, 41.99], ["M9", 290.16, 121.64],
+  ["M9", 311.76, 41.99], ["M9", 311.76, 121.64],
 ]
 sources.VSS = [
-  ["M9", 6.16, 42.66], ["M9", 6.16, 123.66],
-  ["M9", 27.76, 42.66], ["M9", 27.76, 123.66],
-  ["M9", 49.36, 42.66], ["M9", 49.36, 123.66],
-  ["M9", 70.96, 42.66], ["M9", 70.96, 123.66],
-  ["M9", 92.56, 42.66], ["M9", 92.56, 123.66],
-  ["M9", 114.16, 42.66], ["M9", 114.16, 123.66],
-  ["M9", 135.76, 42.66], ["M9", 135.76, 123.66],
-  ["M9", 157.36, 42.66], ["M9", 157.36, 123.66],
-  ["M9", 178.96, 42.66], ["M9", 178.96, 123.66],
-  ["M9", 200.56, 42.66], ["M9", 200.56, 123.66],
-  ["M9", 222.16, 42.66], ["M9", 222.16, 123.66],
-  ["M9", 243.76, 42.66], ["M9", 243.76, 123.66],
-  ["M9", 265.36, 42.66], ["M9", 265.36, 123.66],
-  ["M9", 286.96, 42.66], ["M9", 286.96, 123.66],
-  ["M9", 308.56, 42.66], ["M9", 308.56, 123.66],
+  ["M9", 6.16, 41.99], ["M9", 6.16, 121.64],
+  ["M9", 27.76, 41.99], ["M9", 27.76, 121.64],
+  ["M9", 49.36, 41.99], ["M9", 49.36, 121.64],
+  ["M9", 70.96, 41.99], ["M9", 70.96, 121.64],
+  ["M9", 92.56, 41.99], ["M9", 92.56, 121.64],
+  ["M9", 114.16, 41.99], ["M9", 114.16, 121.64],
+  ["M9", 135.76, 41.99], ["M9", 135.76, 121.64],
+  ["M9", 157.36, 41.99], ["M9", 157.36, 121.64],
+  ["M9", 178.96, 41.99], ["M9", 178.96, 121.64],
+  ["M9", 200.56, 41.99], ["M9", 200.56, 121.64],
+  ["M9", 222.16, 41.99], ["M9", 222.16, 121.64],
+  ["M9", 243.76, 41.99], ["M9", 243.76, 121.64],
+  ["M9", 265.36, 41.99], ["M9", 265.36, 121.64],
+  ["M9", 286.96, 41.99], ["M9", 286.96, 121.64],
+  ["M9", 308.56, 41.99], ["M9", 308.56, 121.64],
 ]
 
 [[allow]]
