@@ -10,6 +10,17 @@ set ::clock_tree_built 1
 read_sdc constraints/creede_dsc_func.sdc
 free_scan_enable
 
+# gated clock roots keep default spacing: the egress entries' 128 gated trees lie close together, and
+# their doubled spacing overflowed there for three rounds of congestion iterations
+set relaxed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [clock_root_port $net] eq ""} {
+    $net setNonDefaultRule NULL
+    incr relaxed
+  }
+}
+puts "groute: non-default rule taken off $relaxed gated clock nets"
+
 set reports $flow_dir/reports
 pin_access
 global_route -congestion_iterations $congestion_iterations \

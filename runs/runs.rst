@@ -93,6 +93,34 @@ routing overflow (share of tiles). Area is standard cells and macros.
      - not run
      - 28,245
 
+   * - ``groute-a``
+     - this commit
+     - global route, stopped in its second round
+     - not timed
+     -
+     - not timed
+     - not cleared
+     - not run
+     -
+   * - ``groute-b``
+     - this commit
+     - global route, stopped in its third round
+     - not timed
+     -
+     - not timed
+     - not cleared
+     - not run
+     -
+   * - ``groute-c``
+     - this commit
+     - global route and repair
+     - +3.1
+     - 0
+     - -2.4 ps
+     - 0
+     - not run
+     - 28,373
+
 Records
 =======
 
@@ -100,4 +128,5 @@ Records
 * ``place-c.rst``: the placement that set ``PARK_DEPTH`` and the size.
 * ``place-d.rst``: ingress registers kept ahead of the Gear tables.
 * ``cts-a.rst``: the first clock trees, SRAM clocks and ``scan_en`` (with ``cts-b``).
+* ``groute-c.rst``: local overflow at the gated clocks' roots (with ``groute-a`` and ``groute-b``).
 * ``cts-c.rst``: chains restitched by clock leaf, SRAM clock strings and the W gates' delay (with ``cts-d``).

@@ -63,6 +63,16 @@ sources.VSS = [
   ["M9", 308.56, 41.99], ["M9", 308.56, 121.64],
 ]
 
+[[coverage.exclude]]
+module = "cdsc_axi_master"
+text = ["end else if (spill_accept) begin", "axi_awaddr <= aw_hold_valid ? aw_hold_addr : spill_req_addr;"]
+reason = "a spill's data reads end only after its AW has been accepted, and the history starts the next spill only then, so a spill request never meets an AW that waits on the pins"
+
+[[coverage.exclude]]
+module = "cdsc_axi_master"
+text = ["if (r_hold_valid) begin"]
+reason = "lookup verify reads of the resident macros are at least two cycles apart, so a refill beat is never still waiting when the next R beat arrives"
+
 [[allow]]
 what = "constant_output"
 names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_arlen", "axi_arsize", "axi_arburst"]

@@ -15,6 +15,9 @@ module creede_dsc_tb;
   localparam int HISTORY_SIZE = 4096;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
+  localparam string RUN_NAMES [12] = '{"workload", "reset_resend", "axi_reset", "two_peers", "cutoff", "config", "ready",
+                                        "idle_peer", "ff_zeros", "parks", "registers", "vectors"};
+
   localparam int KIND_ANY = 0;
   localparam int KIND_LITERAL = 1;
   localparam int KIND_NEW = 2;
@@ -279,6 +282,7 @@ module creede_dsc_tb;
 
   // run state
   string        test_name = "workload";
+  int           run_chosen = -1;
   int           seed = 1;
   longint       edge_count = 0;
   longint       watchdog_limit = 60000;
@@ -406,6 +410,10 @@ module creede_dsc_tb;
   longint        spill_bursts_total = 0;
   longint        refill_bursts_total = 0;
   longint        refill_done_edge [longint];
+  int            drain_b_owed = 0;
+  int            drain_r_owed = 0;
+  longint        drain_end_edge = 0;
+  bit            refill_forbidden = 1'b0;
 
   // register port
   register_request_t register_queue[$];
@@ -632,6 +640,8 @@ module creede_dsc_tb;
     segment_log.delete();
     foreach (aw_queue[index])
       aw_queue[index].drained = 1'b1;
+    drain_b_owed = system_reset ? 0 : aw_queue.size() + b_queue.size();
+    drain_r_owed = system_reset ? 0 : r_queue.size();
     if (system_reset)
       axi_fabric_reset();
     count_new = 0;
@@ -994,10 +1004,13 @@ module creede_dsc_tb;
   function automatic bit ready_choice(int channel);
     if (ready_style == 1)
       return ((edge_count + longint'(channel)) % 2) == 0;
-    if (ready_style == 2) begin
+    if (ready_style >= 2) begin
       if (ready_run[channel] <= 0) begin
         ready_level[channel] = !ready_level[channel];
-        ready_run[channel] = axi_random.range(1, 24);
+        if (ready_style == 3 && !ready_level[channel])
+          ready_run[channel] = axi_random.range(40, 240);
+        else
+          ready_run[channel] = axi_random.range(1, 24);
       end
       ready_run[channel]--;
       return ready_level[channel];
@@ -1064,6 +1077,8 @@ module creede_dsc_tb;
                            longint'(core_hist_base) << 9));
     aw_queue.push_back(burst);
     spill_bursts_total++;
+    if (core_in_reset)
+      drain_b_owed++;
     if (aw_queue.size() + b_queue.size() > MOST_OUTSTANDING)
       flag_error("more than four spill bursts wait for B");
   endfunction
@@ -1078,6 +1093,8 @@ module creede_dsc_tb;
     burst.early_last_beat = -1;
     if (axi_arlen != 8'd15 || axi_arsize != 3'd5 || axi_arburst != 2'd1)
       flag_error($sformatf("AR to %h with len %0d size %0d burst %0d", axi_araddr, axi_arlen, axi_arsize, axi_arburst));
+    if (refill_forbidden)
+      flag_error($sformatf("refill AR to %h while every segment that the case hits is resident", axi_araddr));
     if (!core_in_reset && !address_in_region(axi_araddr))
       flag_error($sformatf("refill AR to %h, outside the 512-byte slots of the history region at %h", axi_araddr,
                            longint'(core_hist_base) << 9));
@@ -1090,6 +1107,8 @@ module creede_dsc_tb;
       inject_rlast_error = 1'b0;
     end
     r_queue.push_back(burst);
+    if (core_in_reset)
+      drain_r_owed++;
     if (r_queue.size() > MOST_OUTSTANDING)
       flag_error("more than four refill bursts wait for R");
   endfunction
@@ -1128,13 +1147,19 @@ module creede_dsc_tb;
     if (axi_bvalid && axi_bready) begin
       void'(b_queue.pop_front());
       b_presenting = 1'b0;
+      if (drain_b_owed > 0) begin
+        drain_b_owed--;
+        drain_end_edge = edge_count;
+      end
       if (core_active()) begin
         spills_counted++;
         if (axi_bresp != 0)
           axi_errors_counted++;
       end
     end
-    if (core_active() && edge_count > take_from_edge && !axi_bready && !bready_reported) begin
+    // the master leaves its own reset a few cycles after the drain takes the last response owed
+    if (core_active() && edge_count > take_from_edge && drain_b_owed + drain_r_owed == 0
+        && edge_count > drain_end_edge + 4 && !axi_bready && !bready_reported) begin
       flag_error("axi_bready is low while the master is out of reset");
       bready_reported = 1'b1;
     end
@@ -1152,6 +1177,10 @@ module creede_dsc_tb;
       if (burst.beats == 16) begin
         void'(r_queue.pop_front());
         refill_bursts_total++;
+        if (drain_r_owed > 0) begin
+          drain_r_owed--;
+          drain_end_edge = edge_count;
+        end
         refill_done_edge[burst.address] = edge_count;
         if (r_bursts_allowed > 0)
           r_bursts_allowed--;
@@ -1184,6 +1213,11 @@ module creede_dsc_tb;
       flag_error("the AR channel changed while it waited for axi_arready");
     if (core_in_reset && edge_count > reset_fall_edge + 3 && axi_arvalid && !previous_arvalid)
       flag_error($sformatf("new AR to %h while rst_n is asserted", axi_araddr));
+
+    // the master resets only once the drain has taken every response owed for bursts sent before it
+    if (edge_count > reset_fall_edge + 3 && drain_b_owed + drain_r_owed > 0
+        && ((axi_awvalid && !previous_awvalid) || (axi_arvalid && !previous_arvalid)))
+      flag_error($sformatf("new address while the drain still owes %0d B and %0d R bursts", drain_b_owed, drain_r_owed));
     if (axi_arvalid && axi_arready)
       ar_handshake();
 
@@ -2103,11 +2137,68 @@ module creede_dsc_tb;
     end
   endtask
 
+  // a B held across rst_n keeps the master draining after the core is released, while a new segment closes
+  task automatic drain_after_release_case();
+    block_queue_t first;
+    block_queue_t second;
+    int waited;
+    longint spills_before;
+    wait_cycles(SWEEP_WAIT);
+    clear_stimulus();
+    axi_normal();
+    plan_reset();
+
+    // the spill whose B is held
+    b_hold = 1'b1;
+    first = fresh_chunks(64, 64, 64);
+    foreach (first[index])
+      build_new(first[index].bytes);
+    flush_all(1);
+    stimulus_idle(100);
+    wait_stimulus_done();
+    waited = 0;
+    while ((b_queue.size() == 0 || aw_queue.size() != 0) && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (b_queue.size() != 1 || aw_queue.size() != 0)
+      flag_error($sformatf("bench: %0d spills wait for W and %0d for B, one B was planned", aw_queue.size(),
+                           b_queue.size()));
+    spills_before = spill_bursts_total;
+    core_reset_pulse(20);
+    wait_cycles(SWEEP_WAIT);
+    plan_reset();
+
+    // the next segment closes during the drain, so its spill waits for the held B
+    second = fresh_chunks(64, 64, 64);
+    foreach (second[index])
+      build_new(second[index].bytes);
+    flush_all(2);
+    separator(5);
+    stimulus_idle(200);
+    wait_stimulus_done();
+    register_expect(ADDRESS_STATUS, 32'h0000_0001, 32'h0000_0001);
+    if (spill_bursts_total != spills_before)
+      flag_error("a spill AW was sent while the master drained");
+    b_hold = 1'b0;
+    wait_axi_quiet(2000);
+    register_expect(ADDRESS_STATUS, 32'h0000_0000, 32'h0000_0001);
+
+    // the spill made after the drain, then a refill of it
+    build_reference(second[7].bytes);
+    build_reference(second[40].bytes);
+    flush_all(2);
+    separator(5);
+    wait_drained();
+    wait_axi_quiet(2000);
+  endtask
+
   task automatic test_axi_reset();
     block_queue_t first;
-    watchdog_limit = 20000;
+    watchdog_limit = 26000;
     for (int stall = STALL_AW; stall <= STALL_SYSTEM; stall++)
       axi_reset_case(stall);
+    drain_after_release_case();
 
     // the master works after the resets
     wait_cycles(SWEEP_WAIT);
@@ -2308,7 +2399,7 @@ module creede_dsc_tb;
   task automatic test_ready();
     block_queue_t first;
     block_queue_t sent [2];
-    watchdog_limit = 10000;
+    watchdog_limit = 40000;
     background_reads = 1'b1;
     wait_cycles(SWEEP_WAIT);
     plan_reset();
@@ -2332,14 +2423,14 @@ module creede_dsc_tb;
     wait_cycles(250);
     b_hold = 1'b0;
 
-    // ready on alternate cycles, sparse, in bursts
-    for (int style = 0; style < 3; style++) begin
-      ready_style = style == 0 ? 1 : style == 1 ? 0 : 2;
+    // ready on alternate cycles, sparse, in bursts, and low for long stretches with slow responses
+    for (int style = 0; style < 4; style++) begin
+      ready_style = style == 0 ? 1 : style == 1 ? 0 : style;
       ready_percent = 30;
       b_latency_min = 1;
-      b_latency_max = 60;
+      b_latency_max = style == 3 ? 300 : 60;
       r_latency_min = 1;
-      r_latency_max = 80;
+      r_latency_max = style == 3 ? 300 : 80;
       r_gap_percent = 40;
       for (int side = 0; side < 2; side++) begin
         block_queue_t blocks;
@@ -2358,6 +2449,138 @@ module creede_dsc_tb;
       end
       throttle();
     end
+    wait_drained();
+    wait_axi_quiet(6000);
+    axi_normal();
+
+    // from a fresh index and empty resident slots
+    core_reset_pulse(40);
+    wait_cycles(SWEEP_WAIT);
+    plan_reset();
+    resident_slot_cases();
+  endtask
+
+  // a chunk of the list whose index set holds at most four inserts, so its entry is never replaced
+  function automatic int kept_chunk(block_queue_t blocks, int first, int last);
+    for (int index = first; index <= last; index++) begin
+      bit [63:0] fingerprint;
+      fingerprint = fingerprint_of(blocks[index].bytes);
+      if (planned_set_load[fingerprint[8:0]] <= 4)
+        return index;
+    end
+    flag_error("bench stimulus: every chunk of a segment lies in an overfull index set");
+    return first;
+  endfunction
+
+  task automatic resident_slot_cases();
+    block_queue_t chunks;
+    byte_queue_t whole;
+    int hits [18];
+    int repeats [18];
+    int order [$];
+    int whole_kind;
+    bit [63:0] whole_fingerprint;
+
+    // eighteen closed segments, three for each of six peers, built round robin so that no insert meets a spill
+    // segment 0 holds every prefix of one uncut run of 384 bytes from 64 bytes up, each ended by a peer change
+    whole = uncut_bytes(384);
+    for (int length = 64; length <= 384; length += 8) begin
+      byte_block block;
+      block = new();
+      block.bytes = slice(whole, 0, length);
+      chunks.push_back(block);
+      build_new(block.bytes);
+      flush_all(0);
+      separator(15);
+    end
+    for (int segment = 0; segment < 18; segment++) begin
+      while (chunks.size() < 64 * (segment + 1)) begin
+        byte_block block;
+        block = new();
+        block.bytes = sized_chunk(64);
+        chunks.push_back(block);
+        build_new(block.bytes);
+      end
+      flush_all(segment % 6);
+      throttle();
+    end
+    stimulus_idle(100);
+    wait_stimulus_done();
+    wait_axi_quiet(3000);
+    foreach (hits[segment]) begin
+      hits[segment] = kept_chunk(chunks, 64 * segment + 41, 64 * segment + 63);
+      repeats[segment] = kept_chunk(chunks, hits[segment] + 1, 64 * segment + 63);
+    end
+
+    // three hits while axi_arready is low, so a refill address waits behind the one on the pins
+    ar_hold = 1'b1;
+    for (int segment = 1; segment <= 3; segment++) begin
+      build_reference(chunks[hits[segment]].bytes);
+      flush_all(segment % 6);
+    end
+    separator(15);
+    wait_stimulus_done();
+    wait_cycles(150);
+    ar_hold = 1'b0;
+
+    // one hit at a time, each refill landing before the next decision, until the sixteen slots are taken
+    order = '{4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 0};
+    foreach (order[index]) begin
+      build_reference(chunks[hits[order[index]]].bytes);
+      flush_all(order[index] % 6);
+      separator(15);
+      stimulus_idle(120);
+    end
+    wait_stimulus_done();
+    wait_axi_quiet(2000);
+
+    // every one of them is still resident, so hits on them verify at once and read nothing from the fabric
+    refill_forbidden = 1'b1;
+    order = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 0};
+    foreach (order[index]) begin
+      build_reference(chunks[repeats[order[index]]].bytes);
+      flush_all(order[index] % 6);
+    end
+    separator(15);
+    wait_stimulus_done();
+    wait_cycles(60);
+    refill_forbidden = 1'b0;
+
+    // refills of two more segments stream while provisional lookups of the uncut run read the resident macros
+    // every second cycle, so refill beats wait for the macros and axi_rready falls
+    r_hold = 1'b1;
+    r_latency_min = 1;
+    r_latency_max = 2;
+    build_reference(chunks[hits[16]].bytes);
+    flush_all(4);
+    build_reference(chunks[hits[17]].bytes);
+    flush_all(5);
+    separator(15);
+    stimulus_idle(40);
+    whole_fingerprint = fingerprint_of(whole);
+    whole_kind = planned_set_load[whole_fingerprint[8:0]] <= 4 ? KIND_REFERENCE : KIND_ANY;
+    build_tag(whole_kind, whole.size(), 0);
+    for (int beat = 0; beat < whole.size() / 8; beat++) begin
+      if (beat == 8)
+        build_marker(70);
+      build_raw(slice(whole, 8 * beat, 8));
+      build_gap(1);
+    end
+    flush_all(0);
+    separator(15);
+    wait_marker(70);
+    wait_cycles(6);
+    r_hold = 1'b0;
+    wait_stimulus_done();
+    wait_cycles(200);
+    axi_normal();
+
+    // the two refilled segments are resident and hold what was spilled
+    build_reference(chunks[repeats[16]].bytes);
+    flush_all(4);
+    build_reference(chunks[repeats[17]].bytes);
+    flush_all(5);
+    separator(15);
   endtask
 
   task automatic test_parks();
@@ -2550,7 +2773,7 @@ module creede_dsc_tb;
     int cuts [$];
     block_queue_t ended;
     block_queue_t continued;
-    watchdog_limit = 12000;
+    watchdog_limit = 17000;
     background_reads = 1'b1;
     wait_cycles(SWEEP_WAIT);
     plan_reset();
@@ -2609,6 +2832,15 @@ module creede_dsc_tb;
       stimulus_idle(cuts[index]);
       separator(6);
     end
+
+    // held results older than the age limit, committed by another peer and dropped by the same peer
+    build_chunk(uncut_bytes(128), KIND_LITERAL);
+    flush_all(1);
+    stimulus_idle(2100);
+    separator(2);
+    build_split(sized_chunk(128), KIND_LITERAL, 64, 2100, 0);
+    flush_all(1);
+    separator(2);
   endtask
 
   task automatic test_ff_zeros();
@@ -2938,22 +3170,36 @@ module creede_dsc_tb;
     driven_beat = idle_beat();
     register_current = '{1'b0, 16'd0, 32'd0, 0, 1'b0, 32'd0, 32'd0};
     power_up();
-    case (test_name)
-      "workload": test_workload();
-      "reset_resend": test_reset_resend();
-      "axi_reset": test_axi_reset();
-      "two_peers": test_two_peers();
-      "cutoff": test_cutoff();
-      "config": test_config();
-      "ready": test_ready();
-      "idle_peer": test_idle_peer();
-      "ff_zeros": test_ff_zeros();
-      "parks": test_parks();
-      "registers": test_registers();
-      "vectors": test_vectors();
-      default: flag_error($sformatf("no run is named %s", test_name));
-    endcase
-    finish_run();
+    foreach (RUN_NAMES[run])
+      if (test_name == RUN_NAMES[run])
+        run_chosen = run;
+    if (run_chosen < 0) begin
+      flag_error($sformatf("no run is named %s", test_name));
+      finish_run();
+    end
+  end
+
+  // each run is a process of its own, because Verilator inlines every task into its caller and one process
+  // that holds all twelve runs takes minutes to compile
+  for (genvar run = 0; run < $size(RUN_NAMES); run++) begin : g_run
+    initial begin
+      wait (run_chosen == run);
+      case (RUN_NAMES[run])
+        "workload": test_workload();
+        "reset_resend": test_reset_resend();
+        "axi_reset": test_axi_reset();
+        "two_peers": test_two_peers();
+        "cutoff": test_cutoff();
+        "config": test_config();
+        "ready": test_ready();
+        "idle_peer": test_idle_peer();
+        "ff_zeros": test_ff_zeros();
+        "parks": test_parks();
+        "registers": test_registers();
+        "vectors": test_vectors();
+      endcase
+      finish_run();
+    end
   end
 
 endmodule
