@@ -8,6 +8,7 @@ THREADS ?= 8
 CPUS ?= 0-$(shell expr $(THREADS) - 1)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+VERDICTS := signoff check_floorplan check_cells scan_shift reset_sim clock_tree
 
 design_field = $(shell python3 -c 'import json; design = json.load(open("$(DESIGN)")); print($(1))')
 TOP := $(call design_field,design["top"])
@@ -23,7 +24,7 @@ logged = $(1) > $(LOG) 2>&1 || { tail -n 30 $(LOG); exit 1; }
 -include model/model.mk
 include scripts/checks.mk
 
-.PHONY: synth floorplan pdn scan place cts groute route finish gds picture signoff check check-floorplan early ci ci-signoff ci-flow ci-layout clean-flow FORCE
+.PHONY: synth floorplan pdn scan place cts groute route eco finish gds picture signoff $(addprefix verdict-,$(VERDICTS)) check check-floorplan early ci ci-signoff ci-flow ci-layout clean-flow FORCE
 
 synth: $(FLOW_DIR)/synth.v $(FLOW_DIR)/reports/synth_cells.txt
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -33,9 +34,10 @@ place: $(FLOW_DIR)/place.odb
 cts: $(FLOW_DIR)/cts.odb
 groute: $(FLOW_DIR)/groute.odb
 route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
-picture: $(FLOW_DIR)/reports/place.png
+picture: $(FLOW_DIR)/reports/place.png $(FLOW_DIR)/reports/final.png
 
 # a stage reruns only when the content of its inputs changes: its hash file is rewritten only then
 define hash_inputs
@@ -105,8 +107,15 @@ $(FLOW_DIR)/route.hash: $(ROUTE_FLOW) flow/droute.tcl $(FLOW_DIR)/groute.odb FOR
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
 	$(call logged,$(OPENROAD) flow/droute.tcl)
 
+# timing repair on the routed database, not yet in the chain to final.odb
+$(FLOW_DIR)/eco.hash: $(ROUTE_FLOW) flow/eco.tcl flow/eco_settings.tcl $(FLOW_DIR)/route.odb FORCE
+	$(hash_inputs)
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
+	$(call logged,$(OPENROAD) flow/eco.tcl)
+
 $(FLOW_DIR)/final.hash: $(ROUTE_FLOW) flow/finish.tcl $(FLOW_DIR)/route.odb FORCE
 	$(hash_inputs)
+$(FLOW_DIR)/final.odb: LOG = $(FLOW_DIR)/logs/finish.log
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.hash
 	$(call logged,$(OPENROAD) flow/finish.tcl)
 	python3 scripts/check_cells.py $(FLOW_DIR)/final.v
@@ -127,10 +136,10 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/kit/klayout.lyt
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/kit/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 
-$(FLOW_DIR)/reports/place.png: LOG = $(FLOW_DIR)/logs/picture.log
-$(FLOW_DIR)/reports/place.png: $(FLOW_DIR)/place.odb flow/picture.tcl
-	$(call logged,$(OPENROAD_PICTURE) flow/picture.tcl)
-	convert $@ -resize 800x -colors 64 $(FLOW_DIR)/reports/place_small.png
+$(FLOW_DIR)/reports/%.png: LOG = $(FLOW_DIR)/logs/picture_$*.log
+$(FLOW_DIR)/reports/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
+	$(call logged,PICTURE=$* $(OPENROAD_PICTURE) flow/picture.tcl)
+	convert $@ -resize 800x -colors 64 $(FLOW_DIR)/reports/$*_small.png
 
 # floorplan and scan targets on the latest placed database
 PLACED ?= $(firstword $(wildcard $(FLOW_DIR)/place.odb) $(FLOW_DIR)/scan.odb)
@@ -143,20 +152,33 @@ check: check-floorplan
 
 # the whole sign-off: rebuild to GDS, the command in every group and both modes, and the project's own checks
 SIGNOFF_OUT ?= build/signoff/whole
+# --record after a change that moves the main figures, then commit runs/signoff.csv
+SIGNOFF_FLAGS ?=
 SIGNOFF_SUMMARY := $(FLOW_DIR)/reports/signoff_summary.txt
-verdict = if $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1; then echo "PASS  $(1)"; else echo "FAIL  $(1) (see $(FLOW_DIR)/logs/$(1).log)"; fi >> $(SIGNOFF_SUMMARY)
+verdict = if $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1; then echo "PASS  $(1)"; else echo "FAIL  $(1) (see $(FLOW_DIR)/logs/$(1).log)"; fi \
+  > $(FLOW_DIR)/reports/verdict_$(1).txt
 
+# the command and the own checks side by side, each with its verdict
 signoff: gds
-	@rm -f $(SIGNOFF_SUMMARY)
-	@$(call verdict,signoff,signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT))
+	@rm -f $(SIGNOFF_SUMMARY) $(FLOW_DIR)/reports/verdict_*.txt
+	@$(MAKE) -j $(words $(VERDICTS)) $(addprefix verdict-,$(VERDICTS))
+	@cat $(addprefix $(FLOW_DIR)/reports/verdict_,$(addsuffix .txt,$(VERDICTS))) > $(SIGNOFF_SUMMARY)
 	@tail -n 1 $(FLOW_DIR)/logs/signoff.log >> $(SIGNOFF_SUMMARY)
-	@$(call verdict,check_floorplan,$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/final.odb)
-	@$(call verdict,check_cells,python3 scripts/check_cells.py $(FLOW_DIR)/final.v)
-	@$(call verdict,scan_shift,$(MAKE) scan-shift)
-	@$(call verdict,reset_sim,$(MAKE) reset-sim)
-	@$(call verdict,clock_tree,$(MAKE) clock-tree)
 	@cat $(SIGNOFF_SUMMARY)
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
+
+verdict-signoff:
+	@$(call verdict,signoff,signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS))
+verdict-check_floorplan:
+	@$(call verdict,check_floorplan,$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/final.odb)
+verdict-check_cells:
+	@$(call verdict,check_cells,python3 scripts/check_cells.py $(FLOW_DIR)/final.v)
+verdict-scan_shift:
+	@$(call verdict,scan_shift,$(MAKE) scan-shift CPUS=8-11)
+verdict-reset_sim:
+	@$(call verdict,reset_sim,$(MAKE) reset-sim CPUS=12)
+verdict-clock_tree:
+	@$(call verdict,clock_tree,$(MAKE) clock-tree)
 
 early:
 	signoff run signoff/$(TOP).toml --early $(PLACED) --out $(FLOW_DIR)/early

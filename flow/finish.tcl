@@ -6,6 +6,8 @@ source flow/cts_settings.tcl
 source flow/route_settings.tcl
 source flow/cts_procs.tcl
 
+# rows of SLVT cells take the SLVT fillers, whose implant matches
+set fill_cells [concat $fill_cells {FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}]
 filler_placement $fill_cells
 check_placement -verbose
 global_connect

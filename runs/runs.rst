@@ -121,6 +121,16 @@ routing overflow (share of tiles). Area is standard cells and macros.
      - not run
      - 28,373
 
+   * - ``route-a``
+     - this commit
+     - detailed route, fill, final views, GDS
+     - -84.2
+     - -1,721.5
+     - -15.7 ps
+     - 0 (global)
+     - 8
+     - 28,375
+
 Records
 =======
 
@@ -128,5 +138,6 @@ Records
 * ``place-c.rst``: the placement that set ``PARK_DEPTH`` and the size.
 * ``place-d.rst``: ingress registers kept ahead of the Gear tables.
 * ``cts-a.rst``: the first clock trees, SRAM clocks and ``scan_en`` (with ``cts-b``).
+* ``route-a.rst``: detailed route, its eight faults at abutting SRAMs, and timing on extracted parasitics.
 * ``groute-c.rst``: local overflow at the gated clocks' roots (with ``groute-a`` and ``groute-b``).
 * ``cts-c.rst``: chains restitched by clock leaf, SRAM clock strings and the W gates' delay (with ``cts-d``).

@@ -1,5 +1,7 @@
 include = "signoff/creede_dsc.limits.toml"
 design = "design.json"
+# a flat block of about 90,000 instances: every tool gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/flow/synth.v"
