@@ -75,7 +75,7 @@ routing overflow (share of tiles). Area is standard cells and macros.
      - not run
      - not read
    * - ``cts-c``
-     - this commit
+     - cddd91b
      - clock tree and repair
      - -20.3
      - -215.0
@@ -84,7 +84,7 @@ routing overflow (share of tiles). Area is standard cells and macros.
      - not run
      - 28,255
    * - ``cts-d``
-     - this commit
+     - cddd91b
      - clock tree and repair
      - +13.5
      - 0
@@ -94,7 +94,7 @@ routing overflow (share of tiles). Area is standard cells and macros.
      - 28,245
 
    * - ``groute-a``
-     - this commit
+     - 39356db
      - global route, stopped in its second round
      - not timed
      -
@@ -103,7 +103,7 @@ routing overflow (share of tiles). Area is standard cells and macros.
      - not run
      -
    * - ``groute-b``
-     - this commit
+     - 39356db
      - global route, stopped in its third round
      - not timed
      -
@@ -112,7 +112,7 @@ routing overflow (share of tiles). Area is standard cells and macros.
      - not run
      -
    * - ``groute-c``
-     - this commit
+     - 39356db
      - global route and repair
      - +3.1
      - 0
@@ -122,7 +122,7 @@ routing overflow (share of tiles). Area is standard cells and macros.
      - 28,373
 
    * - ``route-a``
-     - this commit
+     - b990a41
      - detailed route, fill, final views, GDS
      - -84.2
      - -1,721.5
@@ -138,6 +138,7 @@ Records
 * ``place-c.rst``: the placement that set ``PARK_DEPTH`` and the size.
 * ``place-d.rst``: ingress registers kept ahead of the Gear tables.
 * ``cts-a.rst``: the first clock trees, SRAM clocks and ``scan_en`` (with ``cts-b``).
+* ``signoff-a.rst``: the first whole sign-off run, its misses and their causes.
 * ``route-a.rst``: detailed route, its eight faults at abutting SRAMs, and timing on extracted parasitics.
 * ``groute-c.rst``: local overflow at the gated clocks' roots (with ``groute-a`` and ``groute-b``).
 * ``cts-c.rst``: chains restitched by clock leaf, SRAM clock strings and the W gates' delay (with ``cts-d``).

@@ -11,7 +11,7 @@ History segments spill to and refill from DRAM over a 256-bit AXI4 port. The
 block holds 18 SRAM macros (two `fakeram_256x128` for the delay line, sixteen
 `fakeram_256x64` for the index and the segment store).
 
-![placed block, macro row along the north edge](runs/place-d/place.png)
+![routed block, macro row along the north edge](runs/route-a/final.png)
 
 The specification is in `doc/plan.rst` (function, pipeline, memories, size,
 clocking) and `doc/interface.rst` (ports, registers, ordering rules). The
@@ -19,11 +19,15 @@ design review table is `doc/design_review.rst`.
 
 ## Status
 
-The design is placed at full size, with clock trees built, and is not signed
-off. Routing, fill and GDS are written as flow stages but have not yet run
-on the full design, so every check of `signoff` that reads the final
-database or GDS is open. The table lists the targets of the specification
-against what has been measured.
+The design is routed at full size to GDS (run `route-a`) and is not signed
+off. The first whole `signoff` run in both modes (`signoff-a`,
+`runs/signoff-a.rst`) passed 23 checks, among them equivalence, the
+gate-level bench, DRC and LVS, and failed five: slack, electrical, clocks,
+ir and routing. Each of these stands in `signoff/pending` with its figure.
+After routing, setup is missed by 84 ps and hold by 16 ps in mode `func`
+and by 109 ps in mode `shift`, 401 pins break the slew limit, and eight M4
+spacing faults are left where two SRAMs of a column abut. The table lists
+the targets of the specification against what has been measured.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -31,19 +35,31 @@ against what has been measured.
 | Stream delay | exactly 1,024 cycles | 1,024 on every beat | bench `test=workload`, 0b978e7 |
 | Decision latency | at most 12 cycles | 12 | bench `test=workload`, 0b978e7 |
 | Average chunk | about 256 bytes | 255.2 | bench `test=workload`, 0b978e7 |
-| Bench runs | all pass | 12 of 12 | `signoff run --only design,bench`, 0b978e7 |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.1% of branches | `signoff run --only coverage`, f94c882 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff run --only mutants`, f47d369 |
+| Bench runs | all pass | 12 of 12 | `signoff run --only design,bench,coverage,mutants`, 39356db |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches, before the two written exclusions | `signoff run --only design,bench,coverage,mutants`, 39356db |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff run --only design,bench,coverage,mutants`, 39356db |
 | Setup slack at SS, placed (ideal clocks, 5% derates, uncertainty) | within about 5% of 943 ps, and about 30 ps for the kit update | +27.1 ps, TNS 0 | `place-d`, 0b978e7 |
-| Setup and hold after the clock tree (SS setup, FF hold, placement parasitics) | met | setup -71.5 ps, hold -57.6 ps after 14,995 hold buffers | `cts-b` (repair_timing log), this commit |
+| Setup and hold after the clock tree (SS setup, FF hold, placement parasitics) | met | setup +13.5 ps, hold +8.8 ps, 457 hold buffers | `cts-d`, cddd91b |
+| Setup and hold at global route (after repair) | met | setup +3.1 ps, hold -2.4 ps | `groute-c`, 39356db |
+| Setup and hold, routed (flow's extraction) | met | setup -84.2 ps (TNS -1,721.5 ps), hold -15.7 ps | `route-a`, b990a41 |
+| Routing faults | none | 8 M4 spacing faults at abutting SRAMs | `route-a`, b990a41 |
+| Slew | Liberty's limits | 405 pins over 320 ps, worst 432.7 ps | `route-a`, b990a41 |
+| Clock insertion and spread (design plan) | `clk` at most 500 ps and 120 ps | 478.5 ps, 123.9 ps | `make clock-tree` on `route-a` |
 | Utilization at the floorplan | 52% | 51.94% | `place-d`, 0b978e7 |
 | Outline | 2:1 | core 318.60 x 159.30 um | `place-d`, 0b978e7 |
-| SLVT share | at most 32% of instances | 0.38% | `place-d`, 0b978e7 |
-| Banned cells of the kit update | none | none | `place-d`, 0b978e7 |
-| Standard-cell instances | about 50,000 planned | 75,393 placed, without taps | `place-d`, 0b978e7 |
-| Macros | 18, R0, north row | 18, R0, north row | `place-d`, 0b978e7 |
-| Floorplan and scan targets | pins by edge, 16 chains, M1 to M7 | all met | `make check` on `place-d` |
-| Static IR drop | at most 3% | not measured | |
+| SLVT share | at most 32% of instances | 2.92% | `check_cells.py` on `route-a` |
+| Banned cells of the kit update | none | none | `check_cells.py` on `route-a` |
+| Standard-cell instances | about 50,000 planned | 86,543 routed, without taps and fill | `route-a`, b990a41 |
+| Macros | 18, R0, north row | 18, R0, north row | `check_floorplan.py` on `route-a` |
+| Floorplan and scan targets | pins by edge, 16 chains, M1 to M7 | all met | `check_floorplan.py` on `route-a` |
+| Static IR drop | at most 3% | 3.30% on VDD, 3.26% on VSS, with each bump read as a 16 um pad | `signoff run --only ir` on `route-a` |
+| Port register skew | within 5% of the period of the mean arrival | 48 of 903 registers over, worst +62.7 ps | `signoff-a` |
+| Clock slew at registers, TT | at most 60 ps | 142 of 22,369 pins over, worst 126.8 ps | `signoff-a` |
+| Equivalence, gate-level bench, DRC, LVS | pass | pass | `signoff-a` |
+| Scan shift, four-state reset (own) | every chain, no unknown control output | 16 chains pass; 8 control outputs known from edge 8 | `make signoff` on `route-a` |
+
+Slack figures on paths through the SRAMs rest on their typical-only timing
+views, with a 10% derate, and are estimates.
 
 ## RTL freeze
 
@@ -93,6 +109,7 @@ or an unconnected supply), `scripts/check_floorplan.py` and
 | `make synth` | Yosys synthesis to `build/flow/synth.v` and a cell report |
 | `make floorplan`, `pdn`, `scan`, `place` | one OpenROAD script a stage, each writing its database in `build/flow` |
 | `make cts`, `groute`, `route`, `finish`, `gds` | clock trees and repair, global and detailed routing, fill and the final views, GDS |
+| `make eco` | timing repair of the routed database on extracted parasitics, with a detailed route of the changed nets; written, not yet run, and not yet in the chain to `final.odb` |
 | `make signoff` | the whole `signoff` run with its own `--out`, and the own checks, with a summary of verdicts |
 | `make picture` | the placement picture |
 | `make check` | the floorplan, scan, Vt and banned-cell checks |
@@ -111,40 +128,40 @@ measure, and each has been seen to fail on a bad input.
 |---|---|
 | `scripts/check_floorplan.py` | utilization, macro orientation and place, halos, pin sides by interface, 16 chains (15 on `clk`, one on `rclk`), routing layers |
 | `scripts/check_cells.py` | SLVT share of instances, no xp33 cell, no SLVT flip-flop, latch or clock gate |
-| `scripts/scan_shift.py` (`make scan-shift`) | a pattern shifted through each of the 16 chains of a netlist in Icarus, out after exactly the chain's length with the chain's inversion, against `scan_chains.tsv` |
+| `scripts/scan_shift.py` (`make scan-shift`) | a pattern shifted through each of the 16 chains of a netlist in Icarus, out after exactly the chain's length with the chain's inversion, against the chain order that the clock tree stage writes (`cts_scan_chains.tsv`) |
 | `scripts/reset_sim.py` (`make reset-sim`) | a four-state Icarus run of a netlist from power-up with both resets, where no control output may be unknown after reset |
-| `make own-checks-bad` | both simulations on a netlist with one chain bypassed, a control flop with an unknown input, and a run without reset, which must each fail |
+| `scripts/check_clock_tree.py` (`make clock-tree`) | insertion delay and spread of the clock arrivals at the flip-flops and SRAMs of each clock, at SS with extracted parasitics, against the targets of the design plan (section Clocks, resets and test) |
+| `make own-checks-bad` | both simulations on a netlist with one chain bypassed, a control flop with an unknown input, and a run without reset, and the clock tree check on a table with a late SRAM clock (`tests/cases/clock_arrivals_late_sram.txt`), which must each fail |
 | `model/test_model.py` | the reference model against known answers |
 
 The block is flat, so there is no flat timing script across levels.
 
 ## Open
 
-- Clock trees: the stage runs (`make cts`), but setup (-71.5 ps) and hold
-  (-57.6 ps) are not met after it (`cts-b`, `runs/cts-a.rst`). The SRAM
-  clocks arrive late and the scan chains need stitching again after the tree.
-- Routing, fill, the final database, DEF, netlist and GDS are written as
-  stages (`make groute route finish gds`) and have not run on the full
-  design. `make signoff` runs the whole `signoff` command and the own checks
-  after them, and has not run. No `signoff/pending` file exists yet, since
-  no whole run has given its misses.
-- The scan shift and four-state reset simulations pass on the placed netlist
-  of `place-d` and on a netlist written from the clock tree stage of `cts-b`
-  (16 chains, 22,369 flip-flops; eight control outputs known from the eighth
-  clock edge of reset), and fail on each bad input. They have not run on a
-  final netlist. They use the kit's RVT cell models renamed at run time and
-  an SRAM model of the project's own (`tests/cases/fakeram_models.v`), in
-  zero-delay simulation, and the scan shift takes about 20 minutes. A skew
-  and insertion limit check is not written. The flow reports
-  skew and insertion delay at each stage from `report_clock_skew` and
-  `report_clock_latency`.
-- Mutants run in CI (27 of 30 caught). Three survivors are left: an inverted
-  clock-gate clock on one decision-queue entry, a delay-line address bit
-  inverted at every access, and the egress fill count that the rule 5 check
-  reads, which no traffic that keeps the rules can reach. Coverage runs in
-  CI. Its uncovered lines are the AXI hold registers for a request that
-  meets a stalled ready, one spill wait, and the saturation of a held
-  lookup's age.
+- Timing after routing: setup -84.2 ps, hold -15.7 ps and 405 pins over the
+  slew limit on the flow's extraction (`route-a`, `runs/route-a.rst`). The
+  repairs before routing saw smaller loads than the extracted wires give.
+  `make eco` repairs on extracted parasitics and routes the changed nets
+  again; it is written but has not run, and `final.odb` does not yet come
+  through it.
+- Eight M4 spacing faults remain after detailed routing, one in each column
+  of two SRAMs, where the macros abut. The floorplan needs a gap of a few
+  tracks between them.
+- The clock spread at the flip-flops of `clk` is 123.9 ps against the plan's
+  120 ps (`make clock-tree` on `route-a`).
+- Every check of the whole `signoff` run that failed is listed in
+  `signoff/pending` with its figure (`runs/signoff-a.rst`).
+- The scan shift and four-state reset simulations run in `make signoff` on
+  the final netlist. They use the kit's RVT cell models renamed at run time
+  and an SRAM model of the project's own (`tests/cases/fakeram_models.v`),
+  in zero-delay simulation.
+- Mutants: three survivors are left. An inverted clock-gate clock on one
+  decision-queue entry shows only with the 128-entry array full, the egress
+  fill count of one peer only with a reference at or above the fill, and a
+  reset value of the park queue's free flag only while the core is in
+  reset, when no lookup can park. No traffic that keeps the interface rules
+  reaches any of them.
+  Coverage has two written exclusions in `signoff/creede_dsc.toml`, the AW
+  hold register and the second R hold word of the AXI master.
 - Two ordering rules found by the Murphi models are not built (design review,
   rows 15 and 16).
-- Setup slack at placement is below the 30 ps that the kit update needs.
