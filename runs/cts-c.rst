@@ -80,7 +80,7 @@ Figures
      - -57.6
      - +8.8
      - +8.8
-   * - Hold buffers
+   * - Hold buffers (the count of RSZ-0032)
      - 14,995
      - 1,074
      - 457
@@ -114,6 +114,10 @@ Tool lines of ``cts-d`` (``build/flow/logs/cts.log``, excerpts in
 
    worst slack max 13.53
    worst slack min 8.75
+
+RSZ-0032 counts insertion points, not cells: the database of ``cts-d``
+holds 4,794 hold cells (``HB4xp67``, named ``hold*``) where the message
+reads 457. The cell counts of ``cts-b`` and ``cts-c`` were not read.
 
 The scan shift simulation passed on a netlist with the ``cts-c`` chain order
 taken before repair: 16 chains, 375 to 1,467 flip-flops, 2,998 shifts, in

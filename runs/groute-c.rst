@@ -53,10 +53,10 @@ are the tool's own.
      - +8.8
      - -59.0
      - -2.4 (one endpoint)
-   * - Hold buffers added
-     - 457
+   * - Hold cells in the database
+     - 4,794
      -
-     - 461
+     - 5,898
    * - Overflow
      - not routed
      - 0

@@ -39,7 +39,7 @@ the targets of the specification against what has been measured.
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches, before the two written exclusions | `signoff run --only design,bench,coverage,mutants`, 39356db |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff run --only design,bench,coverage,mutants`, 39356db |
 | Setup slack at SS, placed (ideal clocks, 5% derates, uncertainty) | within about 5% of 943 ps, and about 30 ps for the kit update | +27.1 ps, TNS 0 | `place-d`, 0b978e7 |
-| Setup and hold after the clock tree (SS setup, FF hold, placement parasitics) | met | setup +13.5 ps, hold +8.8 ps, 457 hold buffers | `cts-d`, cddd91b |
+| Setup and hold after the clock tree (SS setup, FF hold, placement parasitics) | met | setup +13.5 ps, hold +8.8 ps, 4,794 hold cells | `cts-d`, cddd91b |
 | Setup and hold at global route (after repair) | met | setup +3.1 ps, hold -2.4 ps | `groute-c`, 39356db |
 | Setup and hold, routed (flow's extraction) | met | setup -84.2 ps (TNS -1,721.5 ps), hold -15.7 ps | `route-a`, b990a41 |
 | Routing faults | none | 8 M4 spacing faults at abutting SRAMs | `route-a`, b990a41 |
@@ -56,6 +56,7 @@ the targets of the specification against what has been measured.
 | Port register skew | within 5% of the period of the mean arrival | 48 of 903 registers over, worst +62.7 ps | `signoff-a` |
 | Clock slew at registers, TT | at most 60 ps | 142 of 22,369 pins over, worst 126.8 ps | `signoff-a` |
 | Equivalence, gate-level bench, DRC, LVS | pass | pass | `signoff-a` |
+| Hold cells | reported | 5,898 in all, one of them on the 1,478 SRAM input pins | `route-a` database |
 | Scan shift, four-state reset (own) | every chain, no unknown control output | 16 chains pass; 8 control outputs known from edge 8 | `make signoff` on `route-a` |
 
 Slack figures on paths through the SRAMs rest on their typical-only timing
