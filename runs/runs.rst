@@ -138,7 +138,7 @@ Records
 * ``place-c.rst``: the placement that set ``PARK_DEPTH`` and the size.
 * ``place-d.rst``: ingress registers kept ahead of the Gear tables.
 * ``cts-a.rst``: the first clock trees, SRAM clocks and ``scan_en`` (with ``cts-b``).
-* ``signoff-a.rst``: the first whole sign-off run, its misses and their causes.
+* ``signoff-a.rst``: the first whole sign-off run, its misses and their causes (with ``signoff-b``, SIGNOFF OPEN).
 * ``route-a.rst``: detailed route, its eight faults at abutting SRAMs, and timing on extracted parasitics.
 * ``groute-c.rst``: local overflow at the gated clocks' roots (with ``groute-a`` and ``groute-b``).
 * ``cts-c.rst``: chains restitched by clock leaf, SRAM clock strings and the W gates' delay (with ``cts-d``).

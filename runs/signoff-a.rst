@@ -120,3 +120,17 @@ Diagnosis
   ``u_resident_m3`` (312.4, 140.6): the straps themselves must carry more.
 
 Every failed check stands in ``signoff/pending`` with its figure.
+
+signoff-b
+=========
+
+The same whole run again (``signoff run signoff/creede_dsc.toml --out
+build/signoff/whole-b``) on the same database, with ``signoff/pending``
+and the pad sources committed (ee5cab7). Every failed item was on the
+pending list, and ``record`` compared the figures with
+``runs/signoff.csv`` and passed (``runs/signoff-a/verdicts_b.txt``):
+
+.. code-block:: text
+
+   SIGNOFF OPEN creede_dsc (not signed off): 24 passed; open: routing, ir, slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults

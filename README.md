@@ -23,7 +23,8 @@ The design is routed at full size to GDS (run `route-a`) and is not signed
 off. The first whole `signoff` run in both modes (`signoff-a`,
 `runs/signoff-a.rst`) passed 23 checks, among them equivalence, the
 gate-level bench, DRC and LVS, and failed five: slack, electrical, clocks,
-ir and routing. Each of these stands in `signoff/pending` with its figure.
+ir and routing. Each of these stands in `signoff/pending` with its figure,
+and the same run again with that list gave SIGNOFF OPEN (`signoff-b`).
 After routing, setup is missed by 84 ps and hold by 16 ps in mode `func`
 and by 109 ps in mode `shift`, 401 pins break the slew limit, and eight M4
 spacing faults are left where two SRAMs of a column abut. The table lists
