@@ -784,6 +784,22 @@ proc remove_unloaded_buffers {net} {
   }
 }
 
+# input pins and output ports on a net
+proc net_sink_count {net} {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr sinks
+    }
+  }
+  return $sinks
+}
+
 # orders each chain leaf by leaf: the flops of one clock leaf net stay together, in their placed
 # order, and the leaves follow the order of their first flop, so that a shift path crosses
 # between leaves only once for each leaf and needs no hold buffer inside one
@@ -818,12 +834,16 @@ proc restitch_scan_chains {chains_file out_file first_stage} {
     }
     set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 
-    # the chain's input net, and the pin on the last flop's QN net that leads, through port buffers, to scan_out
+    # the chain's input net, and the pin that moves to the new last flop: the walk from scan_out back
+    # through buffers to the old last flop's QN net moves the pin upstream only while the buffer's
+    # output net serves the path alone; a buffer that placement repair shared with functional loads
+    # (a QN net split for fanout) keeps its input, and the path pin below it moves instead
     set input [[[lindex $members 0] findITerm SI] getNet]
     set output_net [[[lindex $members end] findITerm QN] getNet]
     set bterm [$block findBTerm "scan_out\[$chain\]"]
     set pin $bterm
     set net [$bterm getNet]
+    set exclusive 1
     while {$net ne $output_net} {
       set driver ""
       foreach iterm [$net getITerms] {
@@ -834,8 +854,12 @@ proc restitch_scan_chains {chains_file out_file first_stage} {
       if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
         error "chain $chain: scan_out is not driven through buffers from [[lindex $members end] getName]"
       }
-      set pin [$driver getFirstInput]
-      set net [$pin getNet]
+      if {$exclusive && [net_sink_count $net] == 1} {
+        set pin [$driver getFirstInput]
+      } else {
+        set exclusive 0
+      }
+      set net [[$driver getFirstInput] getNet]
     }
 
     # stitch again from the chain's input through every flop's QN to its output
