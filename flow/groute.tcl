@@ -29,7 +29,8 @@ estimate_parasitics -global_routing
 report_slack_summary $reports/groute_before_repair.txt groute_before_repair
 
 global_route -start_incremental
-repair_design
+set_max_fanout $repair_max_fanout [current_design]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
