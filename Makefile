@@ -23,9 +23,8 @@ logged = $(1) > $(LOG) 2>&1 || { tail -n 30 $(LOG); exit 1; }
 
 -include model/model.mk
 include scripts/checks.mk
-include flow/handoff.mk
 
-.PHONY: synth floorplan pdn scan place cts groute route eco finish gds picture layer-fit signoff $(addprefix verdict-,$(VERDICTS)) check check-floorplan early ci ci-signoff ci-flow ci-layout clean-flow FORCE
+.PHONY: synth floorplan pdn scan place cts groute route repair finish gds picture layer-fit early-eco signoff signoff-block $(addprefix verdict-,$(VERDICTS)) check check-floorplan early ci ci-signoff ci-flow ci-layout clean-flow FORCE
 
 synth: $(FLOW_DIR)/synth.v $(FLOW_DIR)/reports/synth_cells.txt
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -35,7 +34,7 @@ place: $(FLOW_DIR)/place.odb
 cts: $(FLOW_DIR)/cts.odb
 groute: $(FLOW_DIR)/groute.odb
 route: $(FLOW_DIR)/route.odb
-eco: $(FLOW_DIR)/eco.odb
+repair: $(FLOW_DIR)/repair/final.odb
 finish: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 picture: $(FLOW_DIR)/reports/place.png $(FLOW_DIR)/reports/final.png
@@ -108,13 +107,6 @@ $(FLOW_DIR)/route.hash: $(ROUTE_FLOW) flow/droute.tcl $(FLOW_DIR)/groute.odb FOR
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
 	$(call logged,$(OPENROAD) flow/droute.tcl)
 
-# timing repair on the routed database's extracted parasitics, and the changed nets routed again; out of the
-# chain to final.odb since its detailed route of 569 changed nets reached 1.5 million violations (run eco-a)
-$(FLOW_DIR)/eco.hash: $(ROUTE_FLOW) flow/eco.tcl flow/eco_settings.tcl $(FLOW_DIR)/route.odb FORCE
-	$(hash_inputs)
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
-	$(call logged,$(OPENROAD) flow/eco.tcl)
-
 $(FLOW_DIR)/final.hash: $(ROUTE_FLOW) flow/finish.tcl $(FLOW_DIR)/route.odb FORCE
 	$(hash_inputs)
 $(FLOW_DIR)/final.odb: private LOG = $(FLOW_DIR)/logs/finish.log
@@ -166,14 +158,18 @@ SIGNOFF_SUMMARY := $(FLOW_DIR)/reports/signoff_summary.txt
 verdict = if $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1; then echo "PASS  $(1)"; else echo "FAIL  $(1) (see $(FLOW_DIR)/logs/$(1).log)"; fi \
   > $(FLOW_DIR)/reports/verdict_$(1).txt
 
-# the command and the own checks side by side, each with its verdict
-signoff: gds
+# both levels, the frozen block and then its kit-update ECO: at each, the command and the own checks side
+# by side, each with its verdict, and one summary of the two
+signoff: signoff-block
+	@$(MAKE) eco-verdicts
+	@cat $(SIGNOFF_SUMMARY) $(ECO_SUMMARY)
+	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY) $(ECO_SUMMARY)
+
+signoff-block: gds
 	@rm -f $(SIGNOFF_SUMMARY) $(FLOW_DIR)/reports/verdict_*.txt
 	@$(MAKE) -j $(words $(VERDICTS)) $(addprefix verdict-,$(VERDICTS))
 	@cat $(addprefix $(FLOW_DIR)/reports/verdict_,$(addsuffix .txt,$(VERDICTS))) > $(SIGNOFF_SUMMARY)
-	@tail -n 1 $(FLOW_DIR)/logs/signoff.log >> $(SIGNOFF_SUMMARY)
-	@cat $(SIGNOFF_SUMMARY)
-	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
+	@echo "frozen level: $$(tail -n 1 $(FLOW_DIR)/logs/signoff.log)" >> $(SIGNOFF_SUMMARY)
 
 verdict-signoff:
 	@$(call verdict,signoff,signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS))
@@ -191,6 +187,9 @@ verdict-clock_tree:
 early:
 	signoff run signoff/$(TOP).toml --early $(PLACED) --out $(FLOW_DIR)/early
 
+early-eco: eco-kit
+	signoff run signoff/$(TOP)_eco.toml --early $(PLACED) --out $(FLOW_DIR)/early-eco
+
 # continuous integration: specification checks beside the flow through global placement, own checks and early sign-off
 ci:
 	$(MAKE) -j 2 ci-signoff ci-layout
@@ -198,12 +197,18 @@ ci:
 ci-layout: ci-flow
 	$(MAKE) check PLACED=$(FLOW_DIR)/scan.odb
 	$(MAKE) early PLACED=$(FLOW_DIR)/scan.odb
+	$(MAKE) early-eco PLACED=$(FLOW_DIR)/scan.odb
 
 ci-signoff:
 	signoff run signoff/$(TOP).toml --only $(CI_CHECKS)
+	signoff run signoff/$(TOP)_eco.toml --only lock --out build/signoff/ci-eco-lock
 
 ci-flow:
 	$(MAKE) scan
 
 clean-flow:
 	rm -rf $(addprefix $(FLOW_DIR)/,kit logs reports early) $(wildcard $(addprefix $(FLOW_DIR)/*.,hash v odb tsv constr))
+
+# the hand-off views and the kit-update ECO, after the variables and stages that they use
+include flow/handoff.mk
+include eco/eco.mk

@@ -5,7 +5,7 @@ ECO_SUMMARY := $(ECO_DIR)/reports/signoff_summary.txt
 ECO_VERDICTS := signoff check_macros check_cells check_floorplan scan_shift reset_sim clock_tree
 export ECO_DIR ECO_START
 
-.PHONY: eco-kit eco-final eco-signoff eco-bad-macros $(addprefix eco-verdict-,$(ECO_VERDICTS))
+.PHONY: eco-kit eco-final eco-verdicts eco-signoff eco-bad-macros $(addprefix eco-verdict-,$(ECO_VERDICTS))
 
 eco-kit: $(ECO_DIR)/kit/banned_cells.tcl
 eco-final: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
@@ -21,16 +21,38 @@ $(ECO_DIR)/kit/banned_cells.tcl: $(ECO_DIR)/kit.hash
 	python3 eco/kit_update.py $(PLATFORM_DIR) $(ECO_DIR)/kit
 $(ECO_DIR)/kit/layer_rc.tcl $(ECO_DIR)/kit/rcx_patterns.rules: $(ECO_DIR)/kit/banned_cells.tcl ;
 
-# the ECO on the frozen block's final database
-ECO_FLOW := $(ROUTE_FLOW) eco/eco.tcl eco/eco_procs.tcl eco/eco_settings.tcl
+# a repair round on a routed database (eco/eco.tcl): repair, a route of the changed nets alone with every
+# other wire held (eco/route.py), then fill and the final views (eco/finish.tcl); arguments: the round's
+# folder, its start, and its kit folder (empty for the frozen kit)
+ROUND_FLOW := $(ROUTE_FLOW) eco/eco.tcl eco/eco_procs.tcl eco/eco_settings.tcl
+round_env = ECO_DIR=$(1) ECO_START=$(2) ECO_KIT_DIR=$(3)
+define repair_round
+$(1)/eco.hash: $(ROUND_FLOW) $(4) $(2) FORCE
+	$$(hash_inputs)
+$(1)/repaired.def: private LOG = $(1)/logs/eco.log
+$(1)/repaired.def: $(1)/eco.hash
+	@mkdir -p $(1)/logs
+	$$(call logged,$(call round_env,$(1),$(2),$(3)) $$(OPENROAD) eco/eco.tcl)
 
-$(ECO_DIR)/eco.hash: $(ECO_FLOW) $(ECO_KIT) $(ECO_START) FORCE
-	$(hash_inputs)
-$(ECO_DIR)/final.odb: LOG = $(ECO_DIR)/logs/eco.log
-$(ECO_DIR)/final.odb: $(ECO_DIR)/eco.hash
-	@mkdir -p $(ECO_DIR)/logs
-	$(call logged,$(OPENROAD) eco/eco.tcl)
-	python3 scripts/check_cells.py $(ECO_DIR)/final.v
+$(1)/route.hash: $(KIT) flow/route_settings.tcl eco/route.py eco/eco_settings.tcl $(1)/repaired.def FORCE
+	$$(hash_inputs)
+$(1)/spliced.def: private LOG = $(1)/logs/route.log
+$(1)/spliced.def: $(1)/route.hash
+	$$(call logged,$(call round_env,$(1),$(2),$(3)) $$(OPENROAD_PYTHON) eco/route.py $(1))
+
+$(1)/finish.hash: $(ROUTE_FLOW) eco/finish.tcl eco/eco_procs.tcl $(4) $(1)/spliced.def FORCE
+	$$(hash_inputs)
+$(1)/final.odb: private LOG = $(1)/logs/finish.log
+$(1)/final.odb: $(1)/finish.hash
+	$$(call logged,$(call round_env,$(1),$(2),$(3)) $$(OPENROAD) eco/finish.tcl)
+	python3 scripts/check_cells.py $(1)/final.v
+endef
+
+# the frozen block's own round after routing, on its routed database and kit
+$(eval $(call repair_round,$(FLOW_DIR)/repair,$(FLOW_DIR)/route.odb,,))
+
+# the kit-update ECO on the frozen block's final database
+$(eval $(call repair_round,$(ECO_DIR),$(ECO_START),$(ECO_DIR)/kit,$(ECO_KIT)))
 
 # the LEF paths of the layer file count from the folder of the DEF that is streamed
 $(ECO_DIR)/kit/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -38,7 +60,7 @@ $(ECO_DIR)/kit/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(GDS_LEFS) --reference-dir $(ECO_DIR)
 
-$(ECO_DIR)/final.gds: LOG = $(ECO_DIR)/logs/gds.log
+$(ECO_DIR)/final.gds: private LOG = $(ECO_DIR)/logs/gds.log
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(ECO_DIR)/kit/klayout.lyt
 	$(call logged,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(ECO_DIR)/final.def \
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO_DIR)/kit/klayout.lyt \
@@ -48,12 +70,15 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(ECO_DIR)/kit/klayout.lyt
 eco_verdict = if $(2) > $(ECO_DIR)/logs/$(1).log 2>&1; then echo "PASS  eco $(1)"; else echo "FAIL  eco $(1) (see $(ECO_DIR)/logs/$(1).log)"; fi \
   > $(ECO_DIR)/reports/verdict_$(1).txt
 
-eco-signoff: eco-final
+# the verdicts alone, for the summary of both levels that `make signoff` prints
+eco-verdicts: eco-final
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	@rm -f $(ECO_SUMMARY) $(ECO_DIR)/reports/verdict_*.txt
 	@$(MAKE) -j $(words $(ECO_VERDICTS)) $(addprefix eco-verdict-,$(ECO_VERDICTS))
 	@cat $(addprefix $(ECO_DIR)/reports/verdict_,$(addsuffix .txt,$(ECO_VERDICTS))) > $(ECO_SUMMARY)
-	@tail -n 1 $(ECO_DIR)/logs/signoff.log >> $(ECO_SUMMARY)
+	@echo "ECO level: $$(tail -n 1 $(ECO_DIR)/logs/signoff.log)" >> $(ECO_SUMMARY)
+
+eco-signoff: eco-verdicts
 	@cat $(ECO_SUMMARY)
 	@! grep -q '^FAIL' $(ECO_SUMMARY)
 

@@ -1,12 +1,17 @@
 source flow/kit.tcl
 
+# a repair round on a routed database: with ECO_KIT_DIR, the kit update (banned cells swapped, updated
+# layer rc and extraction rules); without it, the frozen kit, as the frozen block's own round after routing
+set eco_dir $::env(ECO_DIR)
+set kit_dir [expr {[info exists ::env(ECO_KIT_DIR)] ? $::env(ECO_KIT_DIR) : ""}]
+
 # the SLVT sequential cells are read only so that a banned one can be matched and swapped
-foreach {corner suffix} {ss SS ff FF} {
-  read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_SEQ_SLVT_${suffix}_nldm_*.lib]
+if {$kit_dir ne ""} {
+  foreach {corner suffix} {ss SS ff FF} {
+    read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_SEQ_SLVT_${suffix}_nldm_*.lib]
+  }
 }
 
-set eco_dir $::env(ECO_DIR)
-set kit_dir $eco_dir/kit
 set reports $eco_dir/reports
 file mkdir $reports
 read_db $::env(ECO_START)
@@ -17,14 +22,17 @@ source flow/cts_procs.tcl
 source eco/eco_settings.tcl
 source eco/eco_procs.tcl
 
-# the updated kit: banned cells and layer rc
-source $kit_dir/banned_cells.tcl
-source $kit_dir/layer_rc.tcl
+# the updated kit: banned cells, layer rc and extraction rules
 set banned {}
-foreach name $banned_cells {
-  dict set banned $name 1
+if {$kit_dir ne ""} {
+  source $kit_dir/banned_cells.tcl
+  source $kit_dir/layer_rc.tcl
+  set extraction_rules $kit_dir/rcx_patterns.rules
+  foreach name $banned_cells {
+    dict set banned $name 1
+  }
+  set_dont_use [get_lib_cells -quiet [lmap name $banned_cells {string cat */ $name}]]
 }
-set_dont_use [get_lib_cells -quiet [lmap name $banned_cells {string cat */ $name}]]
 
 # swap every banned instance for an allowed cell of the same function
 set block [ord::get_db_block]
@@ -47,8 +55,8 @@ set ::clock_tree_built 1
 read_sdc constraints/creede_dsc_func.sdc
 free_scan_enable
 
-# the scan inputs are timed for hold here, as shift mode times them, and get the port buffer that buffer_ports
-# skipped under case analysis; their setup is cut in this session only, since shift mode times it at 10 ns
+# the scan inputs are timed for hold here, as shift mode times them; their setup is cut in this session
+# only, since shift mode times it at 10 ns
 unset_case_analysis [get_ports scan_in*]
 set_false_path -setup -from [get_ports scan_in*]
 
@@ -57,10 +65,10 @@ remove_fillers
 set statuses [placement_statuses]
 set signatures [net_signatures]
 
-# parasitics from the updated extraction rules at both corners; the repairs estimate each net that they
+# parasitics from the round's extraction rules at both corners; the repairs estimate each net that they
 # change from its placement, since without an estimate they time new nets with no wire at all (EST-0027)
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $extraction_rules
 write_spef $eco_dir/frozen.spef
 estimate_parasitics -placement
 foreach corner {ss ff} {
@@ -68,13 +76,12 @@ foreach corner {ss ff} {
 }
 
 # the slack the ECO must recover
-report_path_classes $reports/eco_recover.txt "frozen routed database with the updated extraction, before any repair"
+report_path_classes $reports/eco_recover.txt "routed database on the round's extraction, before any repair"
 report_slack_summary $reports/eco_before.txt eco_before
 
-foreach port [get_ports scan_in*] {
-  set name [get_name $port]
-  set suffix [regsub -all {[\[\]]} $name _]
-  insert_buffer -buffer_cell $scan_port_buffer -net $name -buffer_name eco_input_$suffix -net_name eco_${suffix}net
+# useful skew ahead of the repairs, for failing captures behind a clock gate whose launches have room
+if {$eco_skew_most} {
+  delay_capture_gates $eco_skew_cell $eco_skew_guess $eco_skew_most
 }
 
 repair_design
@@ -130,45 +137,23 @@ set removed [expr {[dict size $statuses] + $added - [llength [$block getInsts]]}
 puts "eco: $added cells added, $removed removed, $resized resized, $moved moved"
 
 # the old wires of every net whose pins were added, removed, resized or moved
-set rerouted 0
+set rerouted {}
 dict for {name signature} [net_signatures] {
   if {![dict exists $signatures $name] || [dict get $signatures $name] ne $signature} {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr rerouted
+    lappend rerouted $name
   }
 }
-puts "eco: $rerouted nets to route again"
+puts "eco: [llength $rerouted] nets to route again"
+puts "eco: $banned_before banned instances swapped, $added cells added, $removed removed, $resized resized, $moved moved"
 
-# global routing gives guides only to the nets without wires; its incremental mode is not used, since
-# beside placement estimates repair_timing stops in it with GRT-0703, and in a new session it writes no guides
-global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/eco_congestion.rpt -verbose
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $eco_route_end_iterations -verbose 1
-check_antennas
-if {![design_is_routed]} {
-  error "nets are left unrouted"
-}
-
-# fill as the finish stage does, with the SLVT fillers in rows of SLVT cells
-set fill_cells [concat $fill_cells {FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}]
-filler_placement $fill_cells
-check_placement -verbose
+# the repaired placement, for the route of the changed nets alone (eco/route.py)
 global_connect
-check_supply_pins
-
-write_db $eco_dir/final.odb
-write_def $eco_dir/final.def
-write_verilog $eco_dir/final.v -remove_cells [concat $fill_cells $tap_cell]
-
-# timing on the updated extraction of the routed ECO
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $eco_dir/final.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $eco_dir/final.spef
-}
-report_path_classes $reports/eco_after.txt "ECO database with the updated extraction, after repair and routing"
-report_tree $reports/final_tree.txt
-report_slack_summary $reports/final_summary.txt final
-puts "eco: $banned_before banned instances swapped, $added cells added, $resized resized, $moved moved, $rerouted nets rerouted"
+write_db $eco_dir/repaired.odb
+write_def $eco_dir/repaired.def
+set handle [open $eco_dir/rerouted_nets.txt w]
+puts $handle [join $rerouted \n]
+close $handle

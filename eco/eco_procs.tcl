@@ -99,3 +99,146 @@ proc placement_statuses {} {
   }
   return $statuses
 }
+
+# the clock gate that a register's clock comes through, over clock buffers only; "" for an ungated register
+proc register_gate {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return ""
+  }
+  set net [$clock getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      return ""
+    }
+    set net [[$driver getFirstInput] getNet]
+  }
+}
+
+# the registers below a clock gate, through clock buffers
+proc gate_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers [$inst getName]
+      }
+    }
+  }
+  return $registers
+}
+
+# worst setup slack at SS of the endpoints under a slack limit (ps) behind each clock gate: a dict of gate name to slack
+proc failing_gates {limit} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 5000 -endpoint_path_count 1 \
+                  -slack_max $limit -sort_by_slack] {
+    if {[catch {sta::sta_to_db_pin [get_property $path endpoint]} pin] || $pin eq "NULL" || $pin eq ""
+        || ![string match *dbITerm* $pin]} {
+      continue
+    }
+    set gate [register_gate [$pin getInst]]
+    if {$gate eq ""} {
+      continue
+    }
+    set name [$gate getName]
+    set slack [get_property $path slack]
+    if {![dict exists $gates $name] || $slack < [dict get $gates $name]} {
+      dict set gates $name $slack
+    }
+  }
+  return $gates
+}
+
+# timing cells of registers by their database names, one at a time, since a list of escaped names is read as patterns
+proc register_cells {names} {
+  set cells {}
+  foreach name $names {
+    set cell [get_cells -quiet $name]
+    if {$cell ne ""} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
+# worst setup slack at SS of the paths that the registers below a gate launch to registers elsewhere
+proc launch_slack {gate registers} {
+  set own {}
+  foreach name $registers {
+    dict set own $name 1
+  }
+  set worst 1e9
+  set cells [register_cells $registers]
+  if {[llength $registers] == 0 || [llength $cells] != [llength $registers]} {
+    puts "eco: [$gate getName] has [llength $registers] registers, [llength $cells] found by name; left alone"
+    return -1e9
+  }
+  foreach path [find_timing_paths -from $cells -path_delay max -scenes ss -group_path_count 500 \
+                  -endpoint_path_count 1 -sort_by_slack] {
+    if {![catch {sta::sta_to_db_pin [get_property $path endpoint]} pin] && [string match *dbITerm* $pin]
+        && [dict exists $own [[$pin getInst] getName]]} {
+      continue
+    }
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+# useful skew: a gate whose registers capture failing paths gets delay cells on its clock input, one at a
+# time, while a cell's delay (first taken as the guess, then as measured) leaves the gate's own launches to
+# other registers better than its captures, so that the worse of the two always improves.
+# The tree builder takes no latency on pins, so the delay is a cell (insert_buffer -load_pins).
+proc delay_capture_gates {cell guess most {limit 0}} {
+  set block [ord::get_db_block]
+  set delayed 0
+  dict for {name capture} [failing_gates $limit] {
+    set gate [$block findInst $name]
+    set registers [gate_registers $gate]
+    set launch [launch_slack $gate $registers]
+    set gain $guess
+    set cells 0
+    while {$capture < $limit && $launch - $gain > $capture && $cells < $most} {
+      set suffix [regsub -all {[.\[\]]} $name _]_skew_$cells
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $name/CLK] -buffer_name $suffix -net_name ${suffix}_net
+      incr cells
+      set paths [find_timing_paths -to [register_cells $registers] -path_delay max -scenes ss -group_path_count 1]
+      set before $capture
+      set capture [get_property [lindex $paths 0] slack]
+      set launch [launch_slack $gate $registers]
+      set gain [expr {max($capture - $before, 1.0)}]
+    }
+    if {$cells} {
+      puts [format "eco: %s delayed by %d %s, worst capture %.1f ps, worst launch %.1f ps" \
+        $name $cells $cell $capture $launch]
+      incr delayed
+    }
+  }
+  puts "eco: $delayed clock gates delayed for useful skew"
+}

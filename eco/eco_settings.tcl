@@ -8,3 +8,9 @@ set scan_port_buffer BUFx2_ASAP7_75t_L
 
 # detailed routing
 set eco_route_end_iterations 64
+
+# useful skew: at most this many delay cells on one clock gate's input, each first guessed at this delay (ps)
+# at SS (one HB1xp67 gave 28 to 38 ps on global-route parasitics); 0 cells turns the step off
+set eco_skew_cell HB1xp67_ASAP7_75t_L
+set eco_skew_guess 30
+set eco_skew_most 3

@@ -1,0 +1,157 @@
+import argparse
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+parser = argparse.ArgumentParser(description="detailed route of the ECO's changed nets alone, spliced into the repaired DEF")
+parser.add_argument("eco_dir")
+arguments = parser.parse_args()
+
+repaired_def = os.path.join(arguments.eco_dir, "repaired.def")
+routed_def = os.path.join(arguments.eco_dir, "changed_routed.def")
+spliced_def = os.path.join(arguments.eco_dir, "spliced.def")
+reports = os.path.join(arguments.eco_dir, "reports")
+with open(os.path.join(arguments.eco_dir, "rerouted_nets.txt")) as handle:
+    changed = {line.strip() for line in handle if line.strip()}
+
+# the database is built from the DEF, since special nets made in a database read from .odb have crashed the router
+lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+tech = Tech()
+for lef in ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
+            "fakeram_256x64.lef", "fakeram_256x128.lef"):
+    tech.readLef(os.path.join(lef_dir, lef))
+design = Design(tech)
+design.evalTclString("source flow/kit.tcl")
+design.readDef(repaired_def)
+design.evalTclString("source flow/kit_rules.tcl")
+design.evalTclString("source flow/route_settings.tcl")
+design.evalTclString("source eco/eco_settings.tcl")
+block = design.getBlock()
+
+
+def path_box(start, end, width, start_ext, end_ext):
+    (x1, y1), (x2, y2) = start, end
+    half = width // 2
+    if y1 == y2:
+        low, high = (start_ext, end_ext) if x1 <= x2 else (end_ext, start_ext)
+        return min(x1, x2) - low, y1 - half, max(x1, x2) + high, y1 + half
+    low, high = (start_ext, end_ext) if y1 <= y2 else (end_ext, start_ext)
+    return x1 - half, min(y1, y2) - low, x1 + half, max(y1, y2) + high
+
+
+# every other routed net is held: its wires become fixed special wires of the same shapes
+held = 0
+shapes = 0
+for net in block.getNets():
+    wire = net.getWire()
+    if net.isSpecial() or wire is None or net.getName() in changed:
+        continue
+    swire = odb.dbSWire_create(net, "ROUTED")
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = width = point = point_ext = None
+    junctions = {}
+    operation = decoder.next()
+    while operation != odb.dbWireDecoder.END_DECODE:
+        if operation in (odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            sys.exit(f"eco route: {net.getName()} has a virtual wire, which is not held")
+        if operation in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION):
+            layer = decoder.getLayer()
+            width = layer.getWidth()
+            point = None
+            if operation == odb.dbWireDecoder.JUNCTION:
+                point, point_ext = junctions.get(decoder.getJunctionValue(), (None, None))
+        elif operation == odb.dbWireDecoder.RULE:
+            width = decoder.getRule().getWidth()
+        elif operation in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            if operation == odb.dbWireDecoder.POINT:
+                x, y = decoder.getPoint()
+                ext = width // 2
+            else:
+                x, y, ext = decoder.getPoint_ext()
+            if point is not None and (x, y) != point:
+                odb.dbSBox_create(swire, layer, *path_box(point, (x, y), width, point_ext, ext), "NONE")
+                shapes += 1
+            point, point_ext = (x, y), ext
+            junctions[decoder.getJunctionId()] = (point, point_ext)
+        elif operation in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            via = decoder.getVia() if operation == odb.dbWireDecoder.VIA else decoder.getTechVia()
+            odb.dbSBox_create(swire, via, point[0], point[1], "NONE")
+            shapes += 1
+            bottom, top = via.getBottomLayer(), via.getTopLayer()
+            layer = top if layer.getName() == bottom.getName() else bottom
+            width = layer.getWidth()
+            point_ext = width // 2
+            junctions[decoder.getJunctionId()] = (point, point_ext)
+        elif operation == odb.dbWireDecoder.RECT:
+            x1, y1, x2, y2 = decoder.getRect()
+            odb.dbSBox_create(swire, layer, point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2, "NONE")
+            shapes += 1
+        operation = decoder.next()
+    odb.dbWire_destroy(wire)
+    net.setSpecial()
+    held += 1
+connected = {name for name in changed if block.findNet(name) is not None
+             and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1}
+print(f"eco route: {held} nets held as {shapes} special shapes, {len(connected)} of {len(changed)} changed nets to route")
+
+design.evalTclString(f"global_route -congestion_iterations $congestion_iterations -congestion_report_file {reports}/eco_congestion.rpt")
+design.evalTclString(f"detailed_route -output_drc {reports}/eco_drc.rpt -droute_end_iter $eco_route_end_iterations -verbose 1")
+design.evalTclString(f"write_def {routed_def}")
+
+
+# net entries of a DEF's NETS section, by name
+def net_entries(path):
+    entries = {}
+    name = None
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            match = re.match(r"\s*- (\S+)", line)
+            if match:
+                name = match.group(1)
+                entries[name] = []
+            if name:
+                entries[name].append(line)
+    return entries
+
+
+# the changed nets' new wiring in place of their entries in the repaired DEF
+routed = net_entries(routed_def)
+missing = [name for name in connected if name not in routed or not any("ROUTED" in line for line in routed[name])]
+if missing:
+    sys.exit(f"eco route: {len(missing)} changed nets have no route in {routed_def}, among them {missing[:5]}")
+replacements = {name: routed[name] for name in changed if name in routed}
+spliced = 0
+with open(repaired_def) as source, open(spliced_def, "w") as target:
+    inside = False
+    skipping = False
+    for line in source:
+        if line.startswith("NETS "):
+            inside = True
+        elif line.startswith("END NETS"):
+            inside = False
+            skipping = False
+        match = re.match(r"\s*- (\S+)", line) if inside else None
+        if match:
+            skipping = match.group(1) in replacements
+            if skipping:
+                target.writelines(replacements[match.group(1)])
+                spliced += 1
+        elif inside and skipping:
+            continue
+        if not skipping:
+            target.write(line)
+if spliced != len(replacements):
+    sys.exit(f"eco route: {spliced} of {len(replacements)} changed nets spliced into {spliced_def}")
+print(f"eco route: {spliced} nets spliced into {spliced_def}")
