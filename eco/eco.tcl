@@ -116,23 +116,34 @@ if {$placed} {
 check_placement -verbose
 
 # cells added, removed, resized and moved
+# and the outlines of those cells, since a held wire over a new pin shorts to it (route-d's round: 11 M2 shorts)
 set added 0
 set resized 0
 set moved 0
+set outlines {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  set box [$inst getBBox]
+  set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   if {![dict exists $statuses $name]} {
     incr added
+    lappend outlines $outline
     continue
   }
   lassign [dict get $statuses $name] master location status
   if {$master ne [[$inst getMaster] getName]} {
     incr resized
+    lappend outlines $outline
+  } elseif {$location ne [$inst getLocation]} {
+    lappend outlines $outline
   }
   if {$location ne [$inst getLocation]} {
     incr moved
   }
 }
+set handle [open $eco_dir/changed_cells.txt w]
+puts $handle [join $outlines \n]
+close $handle
 set removed [expr {[dict size $statuses] + $added - [llength [$block getInsts]]}]
 puts "eco: $added cells added, $removed removed, $resized resized, $moved moved"
 

@@ -6,8 +6,9 @@ set eco_hold_margin 10
 # the scan inputs get the same buffer as the other input ports
 set scan_port_buffer BUFx2_ASAP7_75t_L
 
-# detailed routing
-set eco_route_end_iterations 64
+# detailed routing of the changed nets: the round on route-d's routed database stood at 11 violations from
+# the 4th iteration on, each stubborn-tile iteration taking about 2 minutes, so the rounds stop at 16
+set eco_route_end_iterations 16
 
 # useful skew: at most this many delay cells on one clock gate's input, each first guessed at this delay (ps)
 # at SS (one HB1xp67 gave 28 to 38 ps on global-route parasitics); 0 cells turns the step off

@@ -42,14 +42,33 @@ def path_box(start, end, width, start_ext, end_ext):
     return x1 - half, min(y1, y2) - low, x1 + half, max(y1, y2) + high
 
 
-# every other routed net is held: its wires become fixed special wires of the same shapes
-held = 0
-shapes = 0
-for net in block.getNets():
-    wire = net.getWire()
-    if net.isSpecial() or wire is None or net.getName() in changed:
-        continue
-    swire = odb.dbSWire_create(net, "ROUTED")
+# outlines of the added, resized and moved cells (eco/eco.tcl), by bucket: a held wire on M1 or M2, or a
+# first- or second-level via, over one of them would short to its new pins, so such a net is routed again
+bucket = 20 * block.getDbUnitsPerMicron()
+outlines = {}
+with open(os.path.join(arguments.eco_dir, "changed_cells.txt")) as handle:
+    for line in handle:
+        if not line.strip():
+            continue
+        box = tuple(int(value) for value in line.split())
+        for bx in range(box[0] // bucket, box[2] // bucket + 1):
+            for by in range(box[1] // bucket, box[3] // bucket + 1):
+                outlines.setdefault((bx, by), []).append(box)
+LOW_LAYERS = {"M1", "M2"}
+
+
+def over_changed_cell(x1, y1, x2, y2):
+    for bx in range(x1 // bucket, x2 // bucket + 1):
+        for by in range(y1 // bucket, y2 // bucket + 1):
+            for cx1, cy1, cx2, cy2 in outlines.get((bx, by), ()):
+                if x1 < cx2 and cx1 < x2 and y1 < cy2 and cy1 < y2:
+                    return True
+    return False
+
+
+def wire_shapes(net, wire):
+    """the shapes of a net's wire: ("box", layer, x1, y1, x2, y2) and ("via", via, x, y, bottom layer name)"""
+    found = []
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
     layer = width = point = point_ext = None
@@ -73,27 +92,56 @@ for net in block.getNets():
             else:
                 x, y, ext = decoder.getPoint_ext()
             if point is not None and (x, y) != point:
-                odb.dbSBox_create(swire, layer, *path_box(point, (x, y), width, point_ext, ext), "NONE")
-                shapes += 1
+                found.append(("box", layer, *path_box(point, (x, y), width, point_ext, ext)))
             point, point_ext = (x, y), ext
             junctions[decoder.getJunctionId()] = (point, point_ext)
         elif operation in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
             via = decoder.getVia() if operation == odb.dbWireDecoder.VIA else decoder.getTechVia()
-            odb.dbSBox_create(swire, via, point[0], point[1], "NONE")
-            shapes += 1
             bottom, top = via.getBottomLayer(), via.getTopLayer()
+            found.append(("via", via, point[0], point[1], bottom.getName()))
             layer = top if layer.getName() == bottom.getName() else bottom
             width = layer.getWidth()
             point_ext = width // 2
             junctions[decoder.getJunctionId()] = (point, point_ext)
         elif operation == odb.dbWireDecoder.RECT:
             x1, y1, x2, y2 = decoder.getRect()
-            odb.dbSBox_create(swire, layer, point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2, "NONE")
-            shapes += 1
+            found.append(("box", layer, point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2))
         operation = decoder.next()
+    return found
+
+
+def near_changed_cell(shape):
+    if shape[0] == "box":
+        return shape[1].getName() in LOW_LAYERS and over_changed_cell(*shape[2:])
+    x, y = shape[2], shape[3]
+    return shape[4] in LOW_LAYERS and over_changed_cell(x - 1, y - 1, x + 1, y + 1)
+
+
+# every other routed net is held: its wires become fixed special wires of the same shapes
+held = 0
+released = 0
+shapes = 0
+for net in block.getNets():
+    wire = net.getWire()
+    if net.isSpecial() or wire is None or net.getName() in changed:
+        continue
+    found = wire_shapes(net, wire)
+    if any(near_changed_cell(shape) for shape in found):
+        odb.dbWire_destroy(wire)
+        changed.add(net.getName())
+        released += 1
+        continue
+    swire = odb.dbSWire_create(net, "ROUTED")
+    for shape in found:
+        if shape[0] == "box":
+            odb.dbSBox_create(swire, shape[1], *shape[2:], "NONE")
+        else:
+            odb.dbSBox_create(swire, shape[1], shape[2], shape[3], "NONE")
+        shapes += 1
     odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
+print(f"eco route: {released} nets over added, resized or moved cells routed again with the changed nets")
 connected = {name for name in changed if block.findNet(name) is not None
              and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1}
 print(f"eco route: {held} nets held as {shapes} special shapes, {len(connected)} of {len(changed)} changed nets to route")
