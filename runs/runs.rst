@@ -212,6 +212,24 @@ routing overflow (share of tiles). Area is standard cells and macros.
      -
      - 1,504,797 at 40% of the first iteration
      -
+   * - ``route-d``
+     - 05f531b to f2f341d
+     - clock tree (``cts-g`` scripts), global and detailed route, final views, GDS
+     - -41.6
+     - -786.3
+     - -6.6 ps
+     - 0 (global)
+     - 0
+     - 28,637
+   * - ``repair-a``
+     - dcc2e2d
+     - repair round after routing on ``route-d``, killed in its route at 11 shorts
+     - +20.0 estimated after repair
+     -
+     - -7.6 ps estimated
+     -
+     - 11 M2 shorts
+     -
 
 Records
 =======
@@ -229,3 +247,5 @@ Records
 * ``groute-e.rst``: the RTL with the laned decision queue and the fitted capacitance (with ``place-f`` and ``cts-f``).
 * ``route-c.rst``: routed without violations, timing on the flow's extraction, and the stopped repair stage (with ``eco-a``).
 * ``cts-g.rst``: clock tree trials on the placement of ``route-a``, whose scripts come after ``route-c``.
+* ``route-d.rst``: the ``cts-g`` tree routed, the global-route margins, and the trial of the repair round (with ``repair-a``).
+* ``signoff-d.rst``: the whole sign-off of ``route-d``, against ``signoff-c``.

@@ -11,7 +11,7 @@ History segments spill to and refill from DRAM over a 256-bit AXI4 port. The
 block holds 18 SRAM macros (two `fakeram_256x128` for the delay line, sixteen
 `fakeram_256x64` for the index and the segment store).
 
-![routed block, macro row along the north edge](runs/route-c/final.png)
+![routed block, macro row along the north edge](runs/route-d/final.png)
 
 The specification is in `doc/plan.rst` (function, pipeline, memories, size,
 clocking, floorplan and power grid) and `doc/interface.rst` (ports,
@@ -21,47 +21,51 @@ owner of the top level.
 
 ## Status
 
-The block is routed at full size to GDS without a routing violation (run
-`route-c`, `runs/route-c.rst`) and is not signed off. The whole `signoff`
-run on it (`signoff-c`, `runs/signoff-c.rst`) passes the bench, coverage,
-mutants, gate-level runs, DRC, LVS, IR drop, hold in both modes and the scan
-port buffers. It gives SIGNOFF FAIL on setup (-15.5 ps at SS), slew (155
-pins), port register skew (40 registers), clock slew (3 pins), one M4
-corner-spacing fault, and one register (`reg_rdata[2]`) whose logic in the
-routed netlist differs from the RTL and the synthesized netlist. Each miss stands in `signoff/pending` with its figure and cause.
-The project's own clock check fails on the spread of the `clk` arrivals.
-The kit-update ECO has scripts in `eco/` but no database yet, and release
-1.0 has not gone out.
+The block is not signed off at either level.
+
+The frozen block is routed at full size to GDS without a routing violation
+(run `route-d`, `runs/route-d.rst`). The whole `signoff` run on it
+(`signoff-d`, `runs/signoff-d.rst`) gives SIGNOFF FAIL with 22 checks
+passed: bench, coverage, mutants, gate-level runs, equivalence and the RTL
+check (the `reg_rdata[2]` miss of `signoff-c` is gone), routing, DRC, LVS,
+IR drop and the SDC checks pass. It fails on setup (-41.6 ps at SS, 55
+endpoints), hold (-2.8 ps at FF, 5 endpoints), 77 port registers over the
+skew limit, and the `record` check, whose figures moved with this run; 14
+slew pins are open. The project's own clock check fails on the spread of
+the `clk` arrivals (136.8 ps against 60 ps). Each miss stands in
+`signoff/pending` with its figure and cause.
+
+ECO_STATUS
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Stream rate | 8 bytes a cycle | 8.000 | `signoff-c`, b34be1f |
-| Stream delay | exactly 1,024 cycles | 1,024 on every beat | `signoff-c`, b34be1f |
-| Decision latency | at most 12 cycles | 12 | `signoff-c`, b34be1f |
-| Bench runs | all pass | 12 of 12 (16 items) | `signoff-c`, b34be1f |
-| Coverage | 90% of lines and branches | 100% of lines and branches, with two written exclusions | `signoff-c`, b34be1f |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff-c`, b34be1f |
-| Setup slack at SS, placed (ideal clocks) | within about 5% of 943 ps, and about 30 ps for the kit update | +24.0 ps, TNS 0 | `place-f`, 813127b |
-| Setup and hold after the clock tree (placement parasitics) | met | setup +20.3 ps, hold +7.6 ps, 4,273 hold cells | `cts-f`, 813127b |
-| Setup and hold at global route (after repair) | met | setup -10.5 ps, hold -0.2 ps, 5,342 hold cells | `groute-e`, 813127b |
-| Setup at SS, routed (sign-off extraction, 5% OCV) | met | -15.5 ps, 17 endpoints | `signoff-c`, b34be1f |
-| Hold at FF and SS, both modes, routed | met | met (the `shift` miss of -108.9 ps from `scan_in` is gone) | `signoff-c`, b34be1f |
-| Routing violations | none | none in the router's check; 1 M4 corner-spacing fault in sign-off's | `route-c`, 813127b; `signoff-c`, b34be1f |
-| Slew | Liberty's limit of 320 ps | 155 pins over at SS, worst 383.6 ps | `signoff-c`, b34be1f |
-| Port buffers | every port | every port | `signoff-c`, b34be1f |
-| Port register skew | within 5% of the period of the mean arrival | 40 of 903 over at SS, worst +51.0 ps | `signoff-c`, b34be1f |
-| Clock slew at registers, TT | at most 60 ps | 3 of 22,499 pins over, worst 147.4 ps | `signoff-c`, b34be1f |
-| Clock insertion and spread (design plan) | `clk` at most 460 ps and 60 ps | 469.6 ps, 144.1 ps | `make clock-tree` on `route-c` |
-| Static IR drop | at most 3% | 2.02% on VDD, 1.92% on VSS (estimate: SRAM power from the specification) | `signoff-c`, b34be1f |
-| Equivalence, synthesized and RTL to routed | every register | all but `reg_rdata[2]`, whose next state differs from both | `signoff-c`, b34be1f |
-| DRC, LVS, gate-level bench | pass | pass | `signoff-c`, b34be1f |
-| Utilization at the floorplan | 52% | 52.33% | `place-f`, 813127b |
-| Outline | 2:1, fixed at RTL freeze | core 318.60 x 159.30 um | `place-f`, 813127b |
-| SLVT share | at most 32% of instances | 2.52% of 87,762 cells | `check_cells.py` on `route-c` |
-| Banned cells of the kit update | none | none | `check_cells.py` on `route-c` |
-| Macros | 18, R0, north row, 0.96 um apart in a column | met | `check_floorplan.py` on `route-c` |
-| Scan shift, four-state reset (own) | every chain, no unknown control output | 16 chains of 375 to 1,475 flip-flops pass; 8 control outputs known from edge 8 | `make signoff` on `route-c` |
+| Stream rate | 8 bytes a cycle | 8.000 | `signoff-d`, ad67a80 |
+| Stream delay | exactly 1,024 cycles | 1,024 on every beat | `signoff-d`, ad67a80 |
+| Decision latency | at most 12 cycles | 12 | `signoff-d`, ad67a80 |
+| Bench runs | all pass | 16 of 16 items | `signoff-d`, ad67a80 |
+| Coverage | 90% of lines and branches | 100% of lines and branches, with two written exclusions | `signoff-d`, ad67a80 |
+| Mutants | 85% of all, 70% in control | 27 of 30 (90%), 19 of 20 (95%) | `signoff-d`, ad67a80 |
+| Setup slack at SS, placed (ideal clocks) | within about 5% of 943 ps, and about 30 ps for the kit update | +24.0 ps, TNS 0 | `route-d` placement, 05f531b |
+| Setup and hold at global route (after repair) | met | setup -33.2 ps, hold +3.1 ps | `route-d`, 30c24b4 |
+| Setup at SS, routed (sign-off extraction, 5% OCV) | met | -41.6 ps, 55 endpoints | `signoff-d`, ad67a80 |
+| Hold at FF and SS, both modes, routed | met | -2.8 ps at FF in both modes, 5 endpoints | `signoff-d`, ad67a80 |
+| Routing violations | none | none | `route-d`; `signoff-d`, ad67a80 |
+| Slew | Liberty's limit of 320 ps | 14 pins over at SS, worst 335.5 ps (155 on `route-c`) | `signoff-d`, ad67a80 |
+| Port buffers | every port | every port | `signoff-d`, ad67a80 |
+| Port register skew | within 5% of the period of the mean arrival | 77 of 903 over at SS, worst +60.7 ps | `signoff-d`, ad67a80 |
+| Clock slew at registers, TT | at most 60 ps | 0 of 22,499 pins over, worst 38.7 ps | `signoff-d`, ad67a80 |
+| Clock insertion and spread (design plan) | `clk` at most 460 ps and 60 ps | 439.3 ps, 136.8 ps | `make clock-tree` on `route-d` |
+| Static IR drop | at most 3% | 2.04% on VDD, 1.92% on VSS (estimate: SRAM power from the specification) | `signoff-d`, ad67a80 |
+| Equivalence, synthesized and RTL to routed | every register | every register | `signoff-d`, ad67a80 |
+| DRC, LVS, gate-level bench | pass | pass | `signoff-d`, ad67a80 |
+| Utilization at the floorplan | 52% | 52.33% | `route-d` placement, 05f531b |
+| Outline | 2:1, fixed at RTL freeze | core 318.60 x 159.30 um | `route-d`, 05f531b |
+| SLVT share | at most 32% of instances | 3.74% of 88,834 cells | `check_cells.py` on `route-d` |
+| Banned cells of the kit update | none | none | `check_cells.py` on `route-d` |
+| Macros | 18, R0, north row, 0.96 um apart in a column | met | `check_floorplan.py` on `route-d` |
+| Scan shift, four-state reset (own) | every chain, no unknown control output | pass | `make signoff-block` on `route-d` |
 | Sequence wrap, review row 16 (own) | no hit on the previous pass | pass | `make seq-wrap`, b5b3cd2 |
+ECO_ROWS
 
 Slack figures on paths through the SRAMs rest on their typical-only timing
 views, with a 10% derate, and are estimates.
@@ -106,20 +110,23 @@ flow through global placement and scan stitching (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), `scripts/check_floorplan.py` and
 `scripts/check_cells.py` on the placed database, and
-`signoff run --early` on it.
+`signoff run --early` on it for both configurations (the ECO's after
+`eco/kit_update.py` has derived the updated kit), and the `lock` check of
+the ECO's configuration.
 
 | Target | Does |
 |---|---|
 | `make synth` | Yosys synthesis to `build/flow/synth.v` and a cell report |
 | `make floorplan`, `pdn`, `scan`, `place` | one OpenROAD script a stage, each writing its database in `build/flow` |
 | `make cts`, `groute`, `route`, `finish`, `gds` | clock trees and repair, global and detailed routing, fill and the final views, GDS |
-| `make eco` | timing repair of the routed database on extracted parasitics, with a detailed route of the changed nets; out of the chain to `final.odb`, since its route failed in `eco-a` |
+| `make repair` | the repair round after routing on `route.odb` (`eco/`): useful skew on failing gated captures, design, setup and hold repair on extracted parasitics, a route of the changed nets with every other wire held, fill and the final views in `build/flow/repair`; out of the chain to `final.odb` until it routes clean (`runs/route-d.rst`) |
+| `make eco-final` | the kit-update ECO on the frozen `final.odb`: the updated kit derived by `eco/kit_update.py` into `build/eco/kit`, then the same repair round with the banned cells swapped and the updated layer RC and extraction rules, to `build/eco/final.odb` and its GDS |
 | `make layer-fit` | wire capacitance per layer fitted to the extracted loads of the final database's worst paths (`runs/layer-fit-a.rst`) |
 | `make handoff`, `handoff-check` | the hand-off views of a routed database (GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes), and their read-back in a fresh session against the port budgets |
-| `make signoff` | the whole `signoff` run with its own `--out`, and the own checks, with a summary of verdicts |
+| `make signoff` | both levels from the same build: the frozen block (`make signoff-block`: the whole `signoff` run of `signoff/creede_dsc.toml` with its own `--out`, and the own checks) and then its kit-update ECO (`make eco-verdicts`: `signoff/creede_dsc_eco.toml`, the macro check against the frozen database and the own checks on the ECO's views), with one summary of verdicts |
 | `make picture` | the placement and routed pictures |
 | `make check` | the floorplan, scan, Vt and banned-cell checks |
-| `make early` | `signoff run --early` on the placed database |
+| `make early`, `early-eco` | `signoff run --early` on the placed database, for the frozen block and for the ECO's configuration |
 | `make model` | the reference model's tests and the two Murphi models |
 
 A stage reruns only when the content of its inputs changes. OpenROAD runs
@@ -140,34 +147,33 @@ measure, and each has been seen to fail on a bad input.
 | `make seq-wrap` | the sequence-number wrap of design review row 16 on the RTL in Verilator, with a wrapper bench (`tb/creede_dsc_deposit_tb.sv`) that deposits a peer's open segment near 2^20, which sign-off's bench may not do |
 | `scripts/fit_layer_caps.py` (`make layer-fit`) | the layer fit, which fails without enough nets that have both a load and a routed length |
 | `make own-checks-bad` | both simulations on a netlist with one chain bypassed, a control flop with an unknown input, and a run without reset, and the clock tree check on a table with a late SRAM clock (`tests/cases/clock_arrivals_late_sram.txt`), and the wrap run on the RTL of eb9a2a2, which must each fail |
+| `scripts/check_macros.py` (`make eco-verdict-check_macros`) | every macro of the frozen database at the same place and orientation in the ECO database; `make eco-bad-macros` runs it on `tests/cases/macros_moved.txt`, a dump with one macro moved, where it must fail |
 | `model/test_model.py` | the reference model against known answers |
 
 The block is flat, so there is no flat timing script across levels.
 
 ## Open
 
-- Setup misses by 15.5 ps at SS on 17 endpoints, from the segment store's
-  read select through the resident-read compare into `dec_seq`, and 155
-  pins break the slew limit (`signoff-c`). The repair stage on extracted
-  parasitics (`make eco`) repaired them in `eco-a`, but its incremental
-  detailed route reached 1.5 million violations and was stopped, so it is
-  out of the chain.
-- The clock tree of `route-c` spreads the `clk` arrivals over 144.1 ps,
-  40 port registers sit over 47.2 ps from the mean, and 3 clock pins break
-  60 ps of slew at TT. The clock tree scripts after `route-c` (`cts-g`,
-  95766f2) reach 103.1 ps with every port register inside the limit, on
-  placement parasitics only; they have not been routed, and the plan's
-  60 ps is not reached.
-- Equivalence fails on one register, `reg_rdata[2]`, whose next state in
-  the routed netlist differs from the RTL's and the synthesized netlist's
-  (`signoff-c`), so a step of the layout flow changed its logic; the step is
-  not found, and the bench on the netlists passes.
-- Sign-off's routing check finds one M4 corner-spacing fault that the
-  router's own check did not report (`signoff-c`).
-- The kit-update ECO (scripts in `eco/`, configuration
-  `signoff/creede_dsc_eco.toml`) has not produced a database, so the hand-off
-  views come from the frozen block, and release 1.0 has not gone out.
-- Mutants: 27 of 30 and 19 of 20 in control (`signoff-c`). Survivor 1
+- Setup misses by 41.6 ps at SS on 55 endpoints of the frozen block
+  (`signoff-d`), from the segment store's read select through the
+  resident-read compare (540 ps of logic) into `dec_seq`. The clock tree
+  costs this path about 100 ps: the launch gate hangs on the register tree
+  at 417 ps, the capture gate `u_lookup.u_decision_gate` at about 315 ps.
+  Hold misses by 2.8 ps at FF on 5 endpoints, and 14 pins break the slew
+  limit by up to 15.5 ps.
+- The repair round after routing (`make repair`) fixes these classes on
+  extracted parasitics, with useful skew on the decision gate, but its
+  first trial on `route-d` stood at 11 M2 shorts under held wires and was
+  then killed for memory beside a sign-off run (`runs/route-d.rst`). The
+  round now reroutes the nets over changed cells; it is out of the chain to
+  `final.odb` until it has routed clean on the frozen block.
+- The clock tree spreads the `clk` arrivals over 136.8 ps (plan: 60 ps), and
+  77 of 903 port registers sit over 47.2 ps from the mean: the tree moves
+  gates to the mean of all flip-flops, not to the port registers' leaves.
+- The `record` check fails until `runs/signoff.csv` is recorded again with
+  `--record` on the frozen block's figures of this run.
+ECO_OPEN
+- Mutants: 27 of 30 and 19 of 20 in control (`signoff-d`, as in `signoff-c`). Survivor 1
   holds a sequence-number bit of one decision-queue entry at 0, which only
   numbers above 16,383 show (about 8.4 million cycles); `make seq-wrap`
   catches it, outside sign-off. Survivor 18 forces the peer match of the
