@@ -22,7 +22,7 @@ $(ECO_DIR)/kit/banned_cells.tcl: $(ECO_DIR)/kit.hash
 $(ECO_DIR)/kit/layer_rc.tcl $(ECO_DIR)/kit/rcx_patterns.rules: $(ECO_DIR)/kit/banned_cells.tcl ;
 
 # a repair round on a routed database (eco/eco.tcl): repair, a route of the changed nets alone with every
-# other wire held (eco/route.py), then fill and the final views (eco/finish.tcl); arguments: the round's
+# other wire held (eco/route.py) and its wiring put into the repaired DEF (eco/splice.py), then fill and the final views (eco/finish.tcl); arguments: the round's
 # folder, its start, and its kit folder (empty for the frozen kit)
 ROUND_FLOW := $(ROUTE_FLOW) eco/eco.tcl eco/eco_procs.tcl eco/eco_settings.tcl
 round_env = ECO_DIR=$(1) ECO_START=$(2) ECO_KIT_DIR=$(3)
@@ -36,9 +36,11 @@ $(1)/repaired.def: $(1)/eco.hash
 
 $(1)/route.hash: $(KIT) flow/route_settings.tcl eco/route.py eco/eco_settings.tcl $(1)/repaired.def FORCE
 	$$(hash_inputs)
-$(1)/spliced.def: private LOG = $(1)/logs/route.log
-$(1)/spliced.def: $(1)/route.hash
+$(1)/changed_routed.def: private LOG = $(1)/logs/route.log
+$(1)/changed_routed.def: $(1)/route.hash
 	$$(call logged,$(call round_env,$(1),$(2),$(3)) $$(OPENROAD_PYTHON) eco/route.py $(1))
+$(1)/spliced.def: $(1)/changed_routed.def eco/splice.py
+	python3 eco/splice.py $(1)
 
 $(1)/finish.hash: $(ROUTE_FLOW) eco/finish.tcl eco/eco_procs.tcl $(4) $(1)/spliced.def FORCE
 	$$(hash_inputs)

@@ -1,18 +1,16 @@
 import argparse
 import os
-import re
 import sys
 
 import odb
 from openroad import Design, Tech
 
-parser = argparse.ArgumentParser(description="detailed route of the ECO's changed nets alone, spliced into the repaired DEF")
+parser = argparse.ArgumentParser(description="detailed route of a repair round's changed nets alone, every other wire held; eco/splice.py puts their wiring into the repaired DEF")
 parser.add_argument("eco_dir")
 arguments = parser.parse_args()
 
 repaired_def = os.path.join(arguments.eco_dir, "repaired.def")
 routed_def = os.path.join(arguments.eco_dir, "changed_routed.def")
-spliced_def = os.path.join(arguments.eco_dir, "spliced.def")
 reports = os.path.join(arguments.eco_dir, "reports")
 with open(os.path.join(arguments.eco_dir, "rerouted_nets.txt")) as handle:
     changed = {line.strip() for line in handle if line.strip()}
@@ -149,57 +147,3 @@ print(f"eco route: {held} nets held as {shapes} special shapes, {len(connected)}
 design.evalTclString(f"global_route -congestion_iterations $congestion_iterations -congestion_report_file {reports}/eco_congestion.rpt")
 design.evalTclString(f"detailed_route -output_drc {reports}/eco_drc.rpt -droute_end_iter $eco_route_end_iterations -verbose 1")
 design.evalTclString(f"write_def {routed_def}")
-
-
-# net entries of a DEF's NETS section, by name
-def net_entries(path):
-    entries = {}
-    name = None
-    inside = False
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("NETS "):
-                inside = True
-                continue
-            if line.startswith("END NETS"):
-                break
-            if not inside:
-                continue
-            match = re.match(r"\s*- (\S+)", line)
-            if match:
-                name = match.group(1)
-                entries[name] = []
-            if name:
-                entries[name].append(line)
-    return entries
-
-
-# the changed nets' new wiring in place of their entries in the repaired DEF
-routed = net_entries(routed_def)
-missing = [name for name in connected if name not in routed or not any("ROUTED" in line for line in routed[name])]
-if missing:
-    sys.exit(f"eco route: {len(missing)} changed nets have no route in {routed_def}, among them {missing[:5]}")
-replacements = {name: routed[name] for name in changed if name in routed}
-spliced = 0
-with open(repaired_def) as source, open(spliced_def, "w") as target:
-    inside = False
-    skipping = False
-    for line in source:
-        if line.startswith("NETS "):
-            inside = True
-        elif line.startswith("END NETS"):
-            inside = False
-            skipping = False
-        match = re.match(r"\s*- (\S+)", line) if inside else None
-        if match:
-            skipping = match.group(1) in replacements
-            if skipping:
-                target.writelines(replacements[match.group(1)])
-                spliced += 1
-        elif inside and skipping:
-            continue
-        if not skipping:
-            target.write(line)
-if spliced != len(replacements):
-    sys.exit(f"eco route: {spliced} of {len(replacements)} changed nets spliced into {spliced_def}")
-print(f"eco route: {spliced} nets spliced into {spliced_def}")
