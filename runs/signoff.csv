@@ -6,13 +6,13 @@ creede_dsc,bench_stream_delay_cycles,1024
 creede_dsc,cell_area_um2,14215.6
 creede_dsc,core_area_um2,50753
 creede_dsc,die_area_um2,52836.2
-creede_dsc,excepted_endpoints,9203
+creede_dsc,excepted_endpoints,9215
 creede_dsc,exceptions,14
-creede_dsc,hold_slack_ns,0.00065
+creede_dsc,hold_slack_ns,-0.002836
 creede_dsc,max_delays_ns,0.943
 creede_dsc,period_ns,0.943
 creede_dsc,power_mw,166.797
-creede_dsc,setup_slack_ns,-0.01551
+creede_dsc,setup_slack_ns,-0.04158
 creede_dsc,synth_cells,75827
-creede_dsc,timed_endpoints,93520
+creede_dsc,timed_endpoints,93544
 creede_dsc,wire_length_um,794101
