@@ -12,9 +12,13 @@ design plan, section Floorplan and power grid.
 The hand-off views are built by ``make handoff`` from the source database
 (``HANDOFF_SOURCE``, by default the kit-update ECO database in
 ``build/eco``) into ``build/handoff``. Every figure below names the run or
-file it comes from. Figures marked *route-a* come from the hand-off views
-built from the routed database of run ``route-a`` (``build/flow``), before
-the ECO, and are to be read again on the views of the ECO database.
+file it comes from. Figures marked *eco-b* come from the views of the ECO
+database of run ``eco-b`` (``runs/eco-b.rst``), read back once in a fresh
+session by ``make handoff-check``. Figures marked *route-a* come from the
+views of the routed database of run ``route-a``, before the ECO; they are
+pin places and sides, which the floorplan fixes and which the ECO's
+sign-off holds (``[frozen]`` keeps pins and pin order, passed in
+``eco-b``'s sign-off).
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -245,7 +249,7 @@ must reach the block's clock pin that much ahead of the top's registers
 that talk to the block. The timing models carry the block's clock tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
-.. list-table:: Clock figures of the timing models (route-a)
+.. list-table:: Clock figures of the timing models (eco-b)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -255,34 +259,34 @@ that talk to the block. The timing models carry the block's clock tree as
      - FF
      - Source
    * - ``clk`` pin load (fF)
-     - 12.98
-     - 13.34
-     - 13.90
+     - 12.23
+     - 12.59
+     - 13.15
      - ``.lib``
    * - ``clk`` clock tree path, rise, min and max (ps)
-     - 270.6, 432.3
-     - 213.8, 344.4
-     - 177.6, 295.1
+     - 241.3, 418.0
+     - 191.2, 319.5
+     - 161.0, 271.1
      - ``.lib``
    * - ``clk`` mean arrival at the registers (ps)
-     - 358.2
-     - 276.0
-     - 229.7
+     - 331.5
+     - 254.0
+     - 210.5
      - ``_clocks.txt``
    * - ``rclk`` pin load (fF)
-     - 6.15
-     - 6.51
-     - 7.06
+     - 6.83
+     - 7.19
+     - 7.74
      - ``.lib``
    * - ``rclk`` clock tree path, rise, min and max (ps)
-     - 130.5, 156.1
-     - 97.8, 117.6
-     - 79.4, 96.2
+     - 131.3, 154.5
+     - 98.7, 114.8
+     - 80.4, 92.4
      - ``.lib``
    * - ``rclk`` mean arrival at the registers (ps)
-     - 144.1
-     - 107.3
-     - 86.5
+     - 143.9
+     - 107.4
+     - 86.7
      - ``_clocks.txt``
 
 These figures are taken from the clock pin with no driving cell. The
@@ -381,7 +385,8 @@ The chain order for pattern generation is the table
 ``func``, so they hold no arcs on the scan ports. Shift timing at the top
 reads the netlist, the SPEF and ``creede_dsc_shift.sdc``. Every
 ``scan_in`` port has an input buffer, and hold from the scan inputs is met
-in mode ``shift`` at SS and FF (run ``signoff-c``).
+in mode ``shift`` at SS and FF (run ``eco-b``); the ten hold misses of up
+to 3.7 ps at FF in that run start at registers inside the block.
 
 Port budgets
 ============
@@ -472,7 +477,7 @@ timed at setup and hold. Its worst slack by port group at SS stands beside
 the block's own, read on the layout with the same constraints, with the
 5% derates and without them (route-a).
 
-.. list-table:: Port slack at SS (ps, route-a)
+.. list-table:: Port slack at SS (ps, eco-b)
    :header-rows: 1
 
    * - Ports
@@ -483,55 +488,56 @@ the block's own, read on the layout with the same constraints, with the
      - Block nominal, setup
      - Block nominal, hold
    * - ``s_axis_*`` in
-     - 157.8
-     - 113.5
-     - 98.5
-     - 56.2
-     - 150.4
-     - 98.8
+     - 118.9
+     - 109.9
+     - 57.7
+     - 57.2
+     - 110.8
+     - 99.3
    * - ``m_axis_*`` out
-     - 286.1
-     - 138.3
-     - 282.6
-     - 118.2
-     - 294.6
-     - 124.8
+     - 286.2
+     - 78.7
+     - 283.4
+     - 65.0
+     - 295.4
+     - 68.8
    * - ``axi_*`` in
-     - 29.1
-     - 69.6
-     - -28.7
-     - 5.4
-     - 24.0
-     - 45.8
+     - 79.2
+     - 85.9
+     - 28.5
+     - 32.1
+     - 75.5
+     - 73.0
    * - ``axi_*`` out
-     - 24.9
-     - 164.7
-     - 13.5
-     - 144.7
-     - 31.9
-     - 152.7
+     - 39.1
+     - 152.6
+     - 29.5
+     - 131.4
+     - 47.2
+     - 138.7
    * - ``reg_*`` in
-     - 3,416.9
-     - 83.1
-     - 3,370.9
-     - 56.1
-     - 3,412.6
-     - 75.9
+     - 3,266.8
+     - 55.2
+     - 3,222.4
+     - 31.4
+     - 3,262.2
+     - 48.6
    * - ``reg_*`` out
-     - 3,824.1
-     - 104.7
-     - 3,822.2
-     - 94.2
-     - 3,829.4
-     - 99.5
+     - 3,836.4
+     - 89.5
+     - 3,835.4
+     - 79.9
+     - 3,841.9
+     - 84.6
 
-The read-back follows the block's nominal setup within 9 ps. It reads up
-to 64 ps better than the block with derates (hold at the ``axi_*``
+The read-back follows the block's nominal setup within 10 ps, and reads up
+to 61 ps better than the block with derates (setup at the ``s_axis_*``
 inputs), because the models carry no derate, the top drives its inputs
 through a buffer, and the late clock-to-output stands for the early one.
 Hold at the top read through the models needs that much margin, or flat
-timing with the netlist and SPEF. The ``axi_*`` inputs miss setup at SS by
-28.7 ps in the block itself, which is part of the open setup item.
+timing with the netlist and SPEF. Every port group meets its budget at SS
+in the block itself on the ECO database (``eco-b``); the ``axi_*`` input
+miss of ``route-a`` is gone.
 
 The standard cells of the models are at their corners, but every corner
 reads the SRAMs' one typical view. No port arc passes through an SRAM,
