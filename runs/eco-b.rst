@@ -97,3 +97,36 @@ of the frozen block: ``u_segment_store.read_select`` through the
 resident-read compare to ``dec_seq``, 840 ps from the launch clock pin to
 the capture pin, with the capture clock (334.2 ps, after the delay cell)
 still 92 ps earlier than the launch clock (426.2 ps).
+
+Sign-off
+========
+
+``make eco-verdict-*`` with ``ECO_SIGNOFF_OUT=build/signoff/eco-a``, run
+one by one since ``make eco-verdicts`` would have routed again after the
+splice change (``runs/eco-b/verdicts.txt``, ``runs/eco-b/own_checks.txt``).
+SIGNOFF FAIL with 23 checks passed, among them ``frozen`` (logic, pins,
+pin order and outline of the frozen block kept), equivalence, the RTL
+check, bench, gate-level runs, IR drop (2.07% on ``VDD``, 1.92% on ``VSS``)
+and the SDC checks. The own checks: cells, floorplan, macro places, scan
+shift and the reset simulation pass; the clock tree check fails (151.3 ps
+of spread, 462.9 ps of insertion).
+
+It fails on setup (-53.2 ps, 39 endpoints), hold (-3.7 ps at FF, 10
+endpoints), one slew pin (335.2 ps), 90 port registers over the skew
+limit, and three checks of the layout itself:
+
+* ``routing``: 13,103 corner-spacing faults on M2 to M5, among them pairs
+  of nets that the ECO did not route again (``_000033_`` and
+  ``_021062_``), which passed on the frozen database;
+* ``lvs`` and ``drc``: 21 M2 wire pieces of the database missing from the
+  GDS, whose streaming warned 26 times of short-edged M2 path ends that it
+  joined (none for the frozen block);
+* ``drc``: 25,267 V1.M2.EN.2, 3,297 M3.S.6, 964 M2.S.6, 226 V1.S.3 and a
+  few M2.S.2 and M4.S.2 markers in the deck's sampled windows.
+
+Faults between nets that were held mean that held wiring changed after the
+route: ``eco/finish.tcl`` builds the final database by reading the spliced
+DEF back, and that round trip of ``write_def`` and ``read_def`` is where
+held wiring can change. The next step keeps ``repaired.odb`` and brings in
+only the routed nets' wires; it was not run. ``record`` fails because
+``runs/signoff.csv`` holds no row for ``creede_dsc_eco`` yet.

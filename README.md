@@ -35,7 +35,19 @@ slew pins are open. The project's own clock check fails on the spread of
 the `clk` arrivals (136.8 ps against 60 ps). Each miss stands in
 `signoff/pending` with its figure and cause.
 
-ECO_STATUS
+The kit-update ECO (`make eco-final`, run `eco-b`, `runs/eco-b.rst`) is
+taken on the frozen block's final database: `eco/kit_update.py` derives the
+updated kit (132 banned cells: every xp33 cell and the SLVT flip-flops,
+latches and clock gates; capacitance +12% on M1 to M4 and +8% on M5 to M7
+in the layer RC and the extraction rules) into `build/eco/kit`, and the
+repair round of `eco/` re-times, repairs and routes the changed nets on a
+copy. The frozen block holds no banned cell, so the kit update needed no
+cell swap and no RTL or test patch. The updated rules cost the worst path
+35.6 ps (-41.6 to -77.2 ps); useful skew on three clock gates, repair and a
+clean route of the 2,328 changed nets bring it back to -53.2 ps. Its
+`signoff` run (`eco-a` under `build/signoff`, `signoff/creede_dsc_eco.toml`)
+gives SIGNOFF FAIL with 23 checks passed (the ECO's pending rows were written after it): setup, hold, port register skew and one slew pin as above, and 13,103 corner-spacing faults, 21 M2 wire pieces missing from the GDS and new DRC markers, which come from reading the final database back from the spliced DEF. The ECO database is what the hand-off views are built
+from (`make handoff`, read back with `make handoff-check`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -65,10 +77,39 @@ ECO_STATUS
 | Macros | 18, R0, north row, 0.96 um apart in a column | met | `check_floorplan.py` on `route-d` |
 | Scan shift, four-state reset (own) | every chain, no unknown control output | pass | `make signoff-block` on `route-d` |
 | Sequence wrap, review row 16 (own) | no hit on the previous pass | pass | `make seq-wrap`, b5b3cd2 |
-ECO_ROWS
+| ECO: banned cells | none | none of 89,213 cells (`check_cells.py`) | `eco-b` |
+| ECO: outline, pins, pin order, logic of the frozen block | kept | kept (`[frozen]` passes) | `eco-b` sign-off |
+| ECO: macro places and orientations | those of the frozen block | kept (`check_macros.py`) | `eco-b` |
+| ECO: setup at SS, updated extraction | met | -53.2 ps, 39 endpoints (frozen database re-timed: -77.2 ps) | `eco-b` sign-off |
+| ECO: hold at FF, both modes | met | -3.7 ps, 10 endpoints | `eco-b` sign-off |
+| ECO: slew | 320 ps | 1 pin over, 335.2 ps | `eco-b` sign-off |
+| ECO: routing, DRC and the GDS against the database | pass | fail: 13,103 corner-spacing faults; 21 M2 wire pieces missing from the GDS, and new spacing and enclosure markers on M2, M3, M4 and V1 | `eco-b` sign-off |
+| ECO: static IR drop | at most 3% | 2.07% on VDD, 1.92% on VSS (estimate: SRAM power from the specification) | `eco-b` sign-off |
+| ECO: SLVT share | at most 32% | 3.83% | `eco-b` |
 
 Slack figures on paths through the SRAMs rest on their typical-only timing
 views, with a 10% derate, and are estimates.
+
+## Release 1.0
+
+Release 1.0 goes out from the best routed databases there are, and is not
+signed off: the frozen block of `route-d` and its kit-update ECO `eco-b`,
+with each miss in `signoff/pending` with its best figure and cause. The
+hand-off views for the top level come from the ECO database (`make
+handoff`; `doc/integration.rst`).
+
+| Level | Database | `make signoff` verdict | `signoff run --release` |
+|---|---|---|---|
+| frozen block `creede_dsc` | `route-d` | SIGNOFF FAIL, 22 passed (`signoff-d`) | RELEASE_FROZEN |
+| kit-update ECO `creede_dsc_eco` | `eco-b` | SIGNOFF FAIL, 23 passed (`eco-b`) | RELEASE_ECO |
+
+Both levels were built from one empty build folder (this machine had none
+from earlier), through the committed `make` targets, with two exceptions
+that `runs/eco-b.rst` gives: the ECO's splice step was run by hand on its
+route, and its verdicts one by one. The two runs were made between
+commits 05f531b and ab3cb6f, whose later changes touch the ECO's splice
+step and the records only; a whole `make signoff` from a clean checkout of
+the release commit was not run in this session.
 
 ## RTL freeze
 
@@ -172,7 +213,19 @@ The block is flat, so there is no flat timing script across levels.
   gates to the mean of all flip-flops, not to the port registers' leaves.
 - The `record` check fails until `runs/signoff.csv` is recorded again with
   `--record` on the frozen block's figures of this run.
-ECO_OPEN
+- The kit-update ECO (`eco-b`) misses setup by 53.2 ps and hold by 3.7 ps,
+  and 90 port registers sit over the skew limit, for the frozen block's
+  reasons above. Its GDS lacks 21 M2 wire pieces of the database, and the
+  DRC deck finds spacing and enclosure markers on M2, M3, M4 and V1 that the
+  frozen block has none of. Both are new with the ECO's route of changed
+  nets in a scratch session with every other wire held (`eco/route.py`);
+  the routing check also finds 13,103 corner-spacing faults, among them
+  between nets that the ECO did not route again, so the likely cause is
+  that `eco/finish.tcl` reads the final database back from the spliced DEF,
+  a round trip that changes held wiring; the next step keeps
+  `repaired.odb` and brings in only the routed nets' wires. The ECO's `eco/splice.py` was run by hand on
+  the route of f2f341d's `eco/route.py`, whose own splice had stopped on the
+  supply nets (`runs/eco-b.rst`).
 - Mutants: 27 of 30 and 19 of 20 in control (`signoff-d`, as in `signoff-c`). Survivor 1
   holds a sequence-number bit of one decision-queue entry at 0, which only
   numbers above 16,383 show (about 8.4 million cycles); `make seq-wrap`
