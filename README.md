@@ -106,10 +106,10 @@ handoff`; `doc/integration.rst`).
 Both levels were built from one empty build folder (this machine had none
 from earlier), through the committed `make` targets, with two exceptions
 that `runs/eco-b.rst` gives: the ECO's splice step was run by hand on its
-route, and its verdicts one by one. The two runs were made between
-commits 05f531b and ab3cb6f, whose later changes touch the ECO's splice
-step and the records only; a whole `make signoff` from a clean checkout of
-the release commit was not run in this session.
+route, and its verdicts one by one. The runs used the scripts of e68641c (the frozen
+flow's scripts unchanged since 30c24b4); the commits after it change
+records and documents only. A whole `make signoff` from a clean checkout
+of the release commit was not run in this session.
 
 ## RTL freeze
 
