@@ -100,8 +100,8 @@ handoff`; `doc/integration.rst`).
 
 | Level | Database | `make signoff` verdict | `signoff run --release` |
 |---|---|---|---|
-| frozen block `creede_dsc` | `route-d` | SIGNOFF FAIL, 22 passed (`signoff-d`) | RELEASE_FROZEN |
-| kit-update ECO `creede_dsc_eco` | `eco-b` | SIGNOFF FAIL, 23 passed (`eco-b`) | RELEASE_ECO |
+| frozen block `creede_dsc` | `route-d` | SIGNOFF FAIL, 22 passed (`signoff-d`) | not recorded: the first run was stopped for memory beside the ECO's (see below) |
+| kit-update ECO `creede_dsc_eco` | `eco-b` | SIGNOFF FAIL, 23 passed (`eco-b`) | SIGNOFF FAIL, 23 passed; failed: routing, drc, lvs, slack, clocks, electrical, record (`runs/release-1.0/eco_release.txt`) |
 
 Both levels were built from one empty build folder (this machine had none
 from earlier), through the committed `make` targets, with two exceptions
@@ -109,7 +109,9 @@ that `runs/eco-b.rst` gives: the ECO's splice step was run by hand on its
 route, and its verdicts one by one. The runs used the scripts of e68641c (the frozen
 flow's scripts unchanged since 30c24b4); the commits after it change
 records and documents only. A whole `make signoff` from a clean checkout
-of the release commit was not run in this session.
+of the release commit was not run in this session. The frozen block's
+release run was killed for memory while the ECO's ran beside it, and was
+started again alone.
 
 ## RTL freeze
 
