@@ -100,7 +100,7 @@ handoff`; `doc/integration.rst`).
 
 | Level | Database | `make signoff` verdict | `signoff run --release` |
 |---|---|---|---|
-| frozen block `creede_dsc` | `route-d` | SIGNOFF FAIL, 22 passed (`signoff-d`) | not recorded: the first run was stopped for memory beside the ECO's (see below) |
+| frozen block `creede_dsc` | `route-d` | SIGNOFF FAIL, 22 passed (`signoff-d`) | SIGNOFF FAIL, 26 passed; failed: slack, clocks, electrical (`runs/release-1.0/frozen_release.txt`) |
 | kit-update ECO `creede_dsc_eco` | `eco-b` | SIGNOFF FAIL, 23 passed (`eco-b`) | SIGNOFF FAIL, 23 passed; failed: routing, drc, lvs, slack, clocks, electrical, record (`runs/release-1.0/eco_release.txt`) |
 
 Both levels were built from one empty build folder (this machine had none
@@ -111,7 +111,8 @@ flow's scripts unchanged since 30c24b4); the commits after it change
 records and documents only. A whole `make signoff` from a clean checkout
 of the release commit was not run in this session. The frozen block's
 release run was killed for memory while the ECO's ran beside it, and was
-started again alone.
+run again alone; with `runs/signoff.csv` recorded again, its routing,
+equivalence, RTL and record checks pass.
 
 ## RTL freeze
 
