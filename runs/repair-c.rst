@@ -1,0 +1,105 @@
+=======================================
+repair-c and repair-d: the repair round
+=======================================
+
+The repair round after routing (``make repair``, 8 threads) on
+``route-e``'s ``route.odb``, with the platform's rules. ``eco/eco.tcl``
+was not run again: its inputs were those of ``repair-b``
+(``runs/route-e.rst``), so the repaired database, the 1,047 nets whose pins
+changed and the estimate after repair (+20.4 ps setup, no hold endpoint
+inside 10 ps) are ``repair-b``'s. Only the route of ``eco/route.py``
+changed between the three.
+
+repair-c: each route pass in a session of its own
+=================================================
+
+``repair-b``'s second route pass had stopped in the router (DRT-0218)
+after a second ``global_route`` in the same session. ``eco/route.py`` now
+writes each pass's wires (``route_pass1.json``) and the nets to route again
+(``route_again1``), and the next pass replaces the process (``os.execv``),
+so that the two never hold their memory together: it reads the repaired
+DEF again, builds the earlier pass's wires by the wire encoder, holds every
+net but the named ones, and routes those.
+
+* Pass 1: 87,271 nets held, 1,992 routed (the 1,047 changed nets and 947
+  held nets with a wire or via on M1 or M2 over a changed cell), 2 shorts
+  as in ``repair-b``; 35 minutes, 30.8 GB peak.
+* Pass 2: 89,259 nets held, the four named nets (among them the clock net
+  ``clknet_1_0_0_clk_regs``) routed with no violation in 3 minutes.
+* ``eco/import_wires.py`` built the 1,994 wires in ``repaired.odb``;
+  ``eco/finish.tcl`` filled and wrote the views.
+
+Timing on the flow's extraction (``runs/repair-c/eco_after.txt``): setup
+-14.6 ps on 17 endpoints (the read select into ``dec_seq``), against +20.4
+ps on the round's estimate; hold -23.3 ps at FF on 25 endpoints, against
++10.0 ps on the estimate; two hold buffers' inputs over the slew limit
+(332.3 ps). The worst hold path (``runs/repair-c/hold_path.txt``) runs from
+``u_axi_master.r_hold_data[63]`` to ``refill_beat_data[63]``: the capture
+clock passes ``clknet_1_1_0_u_axi_master.r_out_clk``, which arrives 93 to
+96 ps after its driver against 55 ps on the launch side's twin branch.
+That net was one of 165 clock nets in the route: 4 whose pins the round
+changed (the useful-skew delay cells), and 161 that were routed again only
+because a wire or via of theirs on M1 or M2 lay over a changed cell. Their
+new wires moved the clock arrivals that the round's repairs had been timed
+on.
+
+Cause and fix: a clock net is no longer routed again for lying over a
+changed cell; only a net whose pins changed, or a signal net, is. A later
+pass routes again the signal nets that a violation names (its clock nets
+only where it names no signal net), with the signal nets that have a shape
+within 2 um of it.
+
+repair-d: clock nets held
+=========================
+
+The same round with that fix (``runs/repair-c/repair-d_route.txt``):
+87,432 nets held, 1,831 routed (the 1,047 changed nets less the two
+supplies, and 786 signal nets over changed cells), no violation after the
+first pass; about 28 minutes.
+
+Timing on the flow's extraction (``runs/repair-c/repair-d_eco_after.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``route-e`` final
+     - round's estimate
+     - ``repair-c``
+     - ``repair-d``
+   * - setup at SS
+     - -39.0 ps (73)
+     - +20.4 ps
+     - -14.6 ps (17)
+     - -26.9 ps (36)
+   * - hold at FF
+     - -4.4 ps (5)
+     - +10.0 ps
+     - -23.3 ps (25)
+     - +8.6 ps (0)
+   * - slew over 320 ps
+     - 1 pin
+     - 0
+     - 2 pins, 332.3 ps
+     - 2 pins, 325.0 ps
+
+Hold is met once the clock wires stay. Setup stays on the read select into
+``dec_seq`` (``runs/repair-c/repair-d_setup_path.txt``): the round's delay
+cell moved the capture gate ``u_lookup.u_decision_gate`` 31 ps later, but
+the data path lost 19 ps on one net, ``net4868`` (``place4868``,
+``BUFx8_ASAP7_75t_SL``, 41 loads): the round had swapped the threshold
+voltage of one of its cells, so its pins' masters changed and the net was
+routed again, with 14.45 fF of wire against 11.41 fF on ``route-e``
+(100.4 to 119.3 ps from the buffer to ``_085862_``). The L, SL and R views
+of an ASAP7 cell differ only in their implant layers (the platform's two
+cell LEFs compared macro by macro), so such a swap needs no new wire.
+The two slew pins are the inputs of hold buffers that the round added
+after its design repair.
+
+Fixes for the next round (``eco/eco.tcl``, ``eco/eco_procs.tcl``,
+``eco/eco_settings.tcl``): a net's signature and a cell's lock compare
+footprints, so that a swap of threshold voltage alone reroutes nothing and
+moves no cell; design repair runs again after hold repair with a slew and
+capacitance margin of 10; and the setup margin goes from 20 to 35 ps, for
+the rest of the gap between the round's estimate and the extraction on the
+worst path (47 ps, 19 of it from the rerouted net).
