@@ -91,14 +91,17 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margi
 foreach pass {1 2} {
   mend_hold_endpoints $eco_hold_cell $eco_hold_margin $eco_hold_setup_room $eco_hold_most
 }
+# the hold buffers drive new wires: slew is repaired again after them, with a margin (repair-d: two hold
+# buffers' inputs at 322 and 325 ps after routing, against the limit of 320)
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
 # legalize with the unchanged cells locked, so that only new and resized cells move
 set locked 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $statuses $name]} {
-    lassign [dict get $statuses $name] master location status
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $status eq "PLACED"} {
+    lassign [dict get $statuses $name] footprint location status
+    if {$footprint eq [cell_footprint [[$inst getMaster] getName]] && $location eq [$inst getLocation] && $status eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       incr locked
     }
@@ -119,10 +122,13 @@ if {$placed} {
 }
 check_placement -verbose
 
-# cells added, removed, resized and moved
-# and the outlines of those cells, since a held wire over a new pin shorts to it (route-d's round: 11 M2 shorts)
+# cells added, removed, resized and moved, and the outlines of those cells, since a held wire over a new
+# pin shorts to it (route-d's round: 11 M2 shorts); a swap of threshold voltage alone keeps the footprint,
+# so its cell is neither resized nor an outline here, and its nets keep their wires (the round repair-d
+# routed such nets again, and the new wire of one with 41 loads cost the worst path 19 ps)
 set added 0
 set resized 0
+set swapped 0
 set moved 0
 set outlines {}
 foreach inst [$block getInsts] {
@@ -134,11 +140,14 @@ foreach inst [$block getInsts] {
     lappend outlines $outline
     continue
   }
-  lassign [dict get $statuses $name] master location status
-  if {$master ne [[$inst getMaster] getName]} {
+  lassign [dict get $statuses $name] footprint location status master
+  if {$footprint ne [cell_footprint [[$inst getMaster] getName]]} {
     incr resized
     lappend outlines $outline
-  } elseif {$location ne [$inst getLocation]} {
+  } elseif {$master ne [[$inst getMaster] getName]} {
+    incr swapped
+  }
+  if {$footprint eq [cell_footprint [[$inst getMaster] getName]] && $location ne [$inst getLocation]} {
     lappend outlines $outline
   }
   if {$location ne [$inst getLocation]} {
@@ -149,7 +158,7 @@ set handle [open $eco_dir/changed_cells.txt w]
 puts $handle [join $outlines \n]
 close $handle
 set removed [expr {[dict size $statuses] + $added - [llength [$block getInsts]]}]
-puts "eco: $added cells added, $removed removed, $resized resized, $moved moved"
+puts "eco: $added cells added, $removed removed, $resized resized, $swapped swapped in threshold voltage alone, $moved moved"
 
 # the old wires of every net whose pins were added, removed, resized or moved
 set rerouted {}

@@ -8,14 +8,22 @@ proc net_driver {net} {
   return ""
 }
 
-# each net's pins with their instances' masters, locations and orientations
+# a master's layout without its threshold voltage: the L, SL and R views of an ASAP7 cell have the same
+# size, pins and metal obstructions and differ only in their implant layers, so a swap between them needs
+# no new wiring and no legalization
+proc cell_footprint {master} {
+  regsub {_ASAP7_75t_(L|SL|R)$} $master {_ASAP7_75t} footprint
+  return $footprint
+}
+
+# each net's pins with their instances' footprints, locations and orientations
 proc net_signatures {} {
   set signatures {}
   foreach net [[ord::get_db_block] getNets] {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [cell_footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]"
     }
     dict set signatures [$net getName] [lsort $pins]
   }
@@ -105,7 +113,8 @@ proc report_path_classes {file title} {
 proc placement_statuses {} {
   set statuses {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set statuses [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    set master [[$inst getMaster] getName]
+    dict set statuses [$inst getName] [list [cell_footprint $master] [$inst getLocation] [$inst getPlacementStatus] $master]
   }
   return $statuses
 }

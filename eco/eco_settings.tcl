@@ -1,7 +1,10 @@
-# repair margins against the ECO's own extraction, which uses sign-off's tool and the same updated rules;
-# the setup margin covers the change from the router's estimate of new wires to their extracted load
-set eco_setup_margin 20
+# repair margins against the round's own extraction; the setup margin covers the change from the
+# estimate of changed nets to their extracted load (repair-d: +20.4 ps on the estimate at a margin of 20,
+# -26.9 ps extracted on the same path, 19 ps of it from a net routed again after a swap of threshold
+# voltage, which no longer reroutes)
+set eco_setup_margin 35
 set eco_hold_margin 10
+set eco_slew_margin 10
 
 # the scan inputs get the same buffer as the other input ports
 set scan_port_buffer BUFx2_ASAP7_75t_L

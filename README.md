@@ -177,8 +177,8 @@ the ECO's configuration.
 |---|---|
 | `make synth` | Yosys synthesis to `build/flow/synth.v` and a cell report |
 | `make floorplan`, `pdn`, `scan`, `place` | one OpenROAD script a stage, each writing its database in `build/flow` |
-| `make cts`, `groute`, `route`, `finish`, `gds` | clock trees and repair, global and detailed routing, fill and the final views, GDS |
-| `make repair` | the repair round after routing on `route.odb` (`eco/`): useful skew on failing gated captures, design, setup and hold repair on extracted parasitics, a delay cell on each hold endpoint that repair leaves inside its margin, a route of the changed nets with every other wire held (`eco/route.py`, up to three passes), their wires built again in the repaired database (`eco/import_wires.py`), fill and the final views in `build/flow/repair`; out of the chain to `final.odb` until it routes clean (`runs/route-e.rst`) |
+| `make cts`, `groute`, `route` | clock trees and repair, global and detailed routing |
+| `make repair`, `finish`, `gds` | the repair round after routing on `route.odb` (`eco/`): useful skew on failing gated captures, design, setup and hold repair on extracted parasitics, a delay cell on each hold endpoint that repair leaves inside its margin, design repair again, a route of the changed nets with every other wire held (`eco/route.py`, up to three passes, each in a session of its own), their wires built again in the repaired database (`eco/import_wires.py`), fill and the final views in `build/flow/repair`, which `finish` copies to `build/flow/final.*`; then the GDS |
 | `make eco-final` | the kit-update ECO on the frozen `final.odb`: the updated kit derived by `eco/kit_update.py` into `build/eco/kit`, then the same repair round with the banned cells swapped and the updated layer RC and extraction rules, to `build/eco/final.odb` and its GDS |
 | `make layer-fit` | wire capacitance per layer fitted to the extracted loads of the final database's worst paths (`runs/layer-fit-a.rst`) |
 | `make handoff`, `handoff-check` | the hand-off views of a routed database (GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes), and their read-back in a fresh session against the port budgets |
