@@ -25,7 +25,7 @@ $(ECO_DIR)/kit/layer_rc.tcl $(ECO_DIR)/kit/rcx_patterns.rules: $(ECO_DIR)/kit/ba
 # other wire held (eco/route.py, in a session built from the repaired DEF), their wires built again in the
 # repaired database itself (eco/import_wires.py), then fill and the final views (eco/finish.tcl);
 # arguments: the round's folder, its start, its kit folder (empty for the frozen kit) and its kit files
-ROUND_FLOW := $(ROUTE_FLOW) eco/eco.tcl eco/eco_procs.tcl eco/eco_settings.tcl
+ROUND_FLOW := $(ROUTE_FLOW) eco/eco.tcl eco/extract.tcl eco/eco_procs.tcl eco/eco_settings.tcl
 round_env = ECO_DIR=$(1) ECO_START=$(2) ECO_KIT_DIR=$(3)
 define repair_round
 $(1)/eco.hash: $(ROUND_FLOW) $(4) $(2) FORCE

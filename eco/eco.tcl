@@ -67,9 +67,8 @@ set signatures [net_signatures]
 
 # parasitics from the round's extraction rules at both corners; the repairs estimate each net that they
 # change from its placement, since without an estimate they time new nets with no wire at all (EST-0027)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $eco_dir/frozen.spef
+# the extraction runs in a session of its own (eco/extract.tcl), which leaves this database's wires as routed
+exec openroad -no_init -exit eco/extract.tcl >@ stdout 2>@ stderr
 estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef -corner $corner $eco_dir/frozen.spef

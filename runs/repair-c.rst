@@ -103,3 +103,70 @@ moves no cell; design repair runs again after hold repair with a slew and
 capacitance margin of 10; and the setup margin goes from 20 to 35 ps, for
 the rest of the gap between the round's estimate and the extraction on the
 worst path (47 ps, 19 of it from the rerouted net).
+
+repair-e: threshold swaps kept in place, margin 35 ps, in the chain
+===================================================================
+
+The round with those fixes (102d2fd; ``runs/repair-c/repair-e_round.txt``):
+the same three delay cells for useful skew, setup repair to +31.9 ps on the
+estimate (two endpoints short of its 35 ps margin), hold repair with 367
+buffers to -3.9 ps and 26 endpoints mended, design repair again (15
+buffers in 11 nets, 3 cells resized). 479 cells added, 9 removed, 15
+resized, 86 swapped in threshold voltage alone (no longer rerouted, none
+moved), 4 moved; 1,032 nets changed, 1,816 routed with no violation in one
+pass (about 25 minutes).
+
+On the flow's extraction (``runs/repair-c/repair-e_eco_after.txt``,
+``runs/repair-c/repair-e_summary.txt``): setup -2.7 ps on 6 endpoints at
+SS, all from ``u_segment_store.read_select[2]`` into ``dec_seq``; hold
+-12.6 ps at FF on 3 endpoints, the inputs ``axi_rdata[24]``, ``[21]`` and
+``[20]`` into ``u_axi_master.r_data_reg``; two pins over the slew limit
+(330.4 and 322.0 ps). This round is the chain's final database from
+102d2fd on (``make finish`` copies the round's views).
+
+Causes of what is left (``runs/repair-c/repair-e_hold_slew_paths.txt``):
+
+* The three hold misses: the design repair after hold repair put two
+  ``BUFx2`` long-wire buffers (``wire15397``, ``wire15398``) behind the hold
+  buffer of ``axi_rdata[24]``, which took the path's wire delay away; that
+  design repair checks no hold. The next round mends hold endpoints once
+  more after it.
+* The slew pins: the input buffer ``input6677`` (``BUFx2``) drives 30.3 fF
+  of wire to the hold buffer that the mending step put at the flip-flop, 87
+  ps at FF and 330 ps at SS. A mended delay cell belongs near the driver of
+  such a net, or the port buffer needs a larger size.
+
+signoff-f: the routed patches lost
+==================================
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean clone of
+102d2fd, with the build folder of the runs above (every stage up to date;
+``runs/signoff-f/signoff_excerpt.txt``, ``runs/signoff-f/verdicts.txt``).
+The frozen level gives SIGNOFF FAIL, 22 passed; failed: routing, drc, lvs;
+open: slack, clocks, electrical. The run was stopped in the ECO's route,
+once the cause below was found, so the ECO level has no verdict from it.
+
+* Setup -2.7 ps at SS on 6 endpoints (``read_select[2]`` into
+  ``dec_seq``); hold -3.8 ps at FF on 3 endpoints (``axi_rdata[24]`` into
+  ``u_axi_master.r_data_reg[24]``); 2 slew pins, worst 330.4 ps; port
+  registers over the skew limit 69, 35 and 31 of 903 at SS, TT and FF.
+* Routing: 28,941 minimum-area faults on M2 and 2,659 on M3, 13,346
+  corner-spacing faults on M2 to M6, and a few end-of-line faults; DRC:
+  25,891 V1.M2.EN.2, 3,293 M3.S.6, 914 M2.S.6, 232 V1.S.3, 9 M2.S.2 and 2
+  M4.S.2 markers; 18 M2 pieces of the database missing from the GDS. The
+  nets named (``_000000_``, ``_000061_``, ``_021061_``, ``_000033_``) are
+  none of the 1,816 that the round routed.
+
+Cause: the wire of an unchanged net differs between ``route.odb`` and the
+round's ``repaired.odb`` (``runs/repair-c/wire_reordered.txt``): the
+first has 15 wire operations with a minimum-area patch on M2, the second 8,
+in another order, with the patch gone. ``eco/eco.tcl`` extracted parasitics
+in the repair session before writing ``repaired.odb``, and the extraction
+orders every wire of the database again. ``flow/finish.tcl`` of the
+frozen flow had written ``final.odb`` before its extraction, which is why
+``signoff-e`` passed routing. ``eco-b``'s routing, DRC and GDS faults, put
+down to the DEF read-back, have the same cause.
+
+Fix: the round's extraction runs in a session of its own
+(``eco/extract.tcl``, called by ``eco/eco.tcl``), so the repair session
+never orders the wires.

@@ -257,6 +257,33 @@ routing overflow (share of tiles). Area is standard cells and macros.
      -
      - 2 shorts
      -
+   * - ``repair-c``
+     - b03c9e6 (route script before its clock fix)
+     - repair round on ``route-e``, each route pass in its own session; clean after pass 2, 161 clock nets routed again
+     - -14.6 (flow extraction)
+     - -139.4
+     - -23.3 ps
+     -
+     - 0
+     -
+   * - ``repair-d``
+     - b03c9e6
+     - repair round on ``route-e`` with clock nets held; clean after pass 1
+     - -26.9 (flow extraction)
+     - -515.3
+     - +8.6 ps
+     -
+     - 0
+     -
+   * - ``repair-e``
+     - 102d2fd
+     - repair round on ``route-e``, threshold swaps kept in place, setup margin 35; the chain's final database
+     - -2.7 (flow extraction)
+     - -6.0
+     - -12.6 ps
+     -
+     - 0
+     - 28,677
 
 Records
 =======
@@ -278,3 +305,4 @@ Records
 * ``signoff-d.rst``: the whole sign-off of ``route-d``, against ``signoff-c``.
 * ``cts-h.rst``: a trial of the tree stage that feeds the late parents of leaves from higher up.
 * ``route-e.rst``: the whole flow again on a new machine, the port register step, and the repair round's second trial (with ``repair-b``).
+* ``repair-c.rst``: the repair round routed clean, its clock and threshold-swap faults, and the round in the chain (with ``repair-d`` and ``repair-e``).
