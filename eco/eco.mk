@@ -40,11 +40,11 @@ $(1)/route.hash: $(KIT) flow/route_settings.tcl eco/route.py eco/wires.py eco/ec
 $(1)/changed_wires.json: private LOG = $(1)/logs/route.log
 $(1)/changed_wires.json: $(1)/route.hash
 	$$(call logged,$(call round_env,$(1),$(2),$(3)) $$(OPENROAD_PYTHON) eco/route.py $(1))
-$(1)/import.hash: eco/import_wires.py eco/wires.py $(1)/changed_wires.json $(1)/repaired.def FORCE
+$(1)/import.hash: eco/import_wires.py eco/wires.py $(1)/changed_wires.json $(1)/repaired.def $(2) FORCE
 	$$(hash_inputs)
 $(1)/spliced.odb: private LOG = $(1)/logs/import_wires.log
 $(1)/spliced.odb: $(1)/import.hash
-	$$(call logged,$$(OPENROAD_PYTHON) eco/import_wires.py $(1))
+	$$(call logged,$$(OPENROAD_PYTHON) eco/import_wires.py $(1) $(2))
 
 $(1)/finish.hash: $(ROUTE_FLOW) eco/finish.tcl eco/eco_procs.tcl $(4) $(1)/spliced.odb FORCE
 	$$(hash_inputs)

@@ -13,6 +13,7 @@ from wires import encode_wire, wire_operations, without_ids  # noqa: E402
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("eco_dir")
+parser.add_argument("start", help="the round's start database, whose wires every net that the round did not route must keep")
 arguments = parser.parse_args()
 
 tech = Tech()
@@ -46,4 +47,27 @@ for name, operations in routed["nets"].items():
         sys.exit(f"import wires: the wire of {name} differs from the routed one once encoded")
     replaced += 1
 print(f"import wires: {replaced} routed wires put into the repaired database, {len(routed['nets']) - replaced} nets without a wire")
+
+# every other net keeps the wire of the start, operation for operation (signoff-f: an extraction in the
+# repair session had reordered them and dropped their patches)
+start_db = odb.dbDatabase.create()
+odb.read_db(start_db, arguments.start)
+start_block = start_db.getChip().getBlock()
+kept = 0
+differ = []
+for net in block.getNets():
+    name = net.getName()
+    if net.isSpecial() or name in routed["nets"] or name in rerouted:
+        continue
+    start_net = start_block.findNet(name)
+    if start_net is None:
+        sys.exit(f"import wires: net {name} is neither routed nor in the start database")
+    wire, start_wire = net.getWire(), start_net.getWire()
+    if (wire is None) != (start_wire is None) or wire is not None and \
+            without_ids(wire_operations(wire, {})) != without_ids(wire_operations(start_wire, {})):
+        differ.append(name)
+    kept += 1
+if differ:
+    sys.exit(f"import wires: {len(differ)} of {kept} nets that the round did not route differ from the start, e.g. {differ[0]}")
+print(f"import wires: {kept} nets that the round did not route keep the start's wires")
 design.writeDb(os.path.join(arguments.eco_dir, "spliced.odb"))

@@ -121,8 +121,7 @@ On the flow's extraction (``runs/repair-c/repair-e_eco_after.txt``,
 SS, all from ``u_segment_store.read_select[2]`` into ``dec_seq``; hold
 -12.6 ps at FF on 3 endpoints, the inputs ``axi_rdata[24]``, ``[21]`` and
 ``[20]`` into ``u_axi_master.r_data_reg``; two pins over the slew limit
-(330.4 and 322.0 ps). This round is the chain's final database from
-102d2fd on (``make finish`` copies the round's views).
+(330.4 and 322.0 ps). This round was the chain's final database at 102d2fd and af33733 (``make finish`` copied the round's views), until ``repair-f``.
 
 Causes of what is left (``runs/repair-c/repair-e_hold_slew_paths.txt``):
 
@@ -170,3 +169,43 @@ down to the DEF read-back, have the same cause.
 Fix: the round's extraction runs in a session of its own
 (``eco/extract.tcl``, called by ``eco/eco.tcl``), so the repair session
 never orders the wires.
+
+repair-f: the wires kept, the route not clean
+=============================================
+
+The round of af33733 with its extraction in ``eco/extract.tcl``. Its
+repair made the same decisions as ``repair-e`` (479 cells added, 86 swapped
+in threshold voltage alone, 1,032 nets changed), and the wire of every
+sampled unchanged net (``_000000_``, ``_000002_``, ``_000061_``,
+``_021061_``, ``_000033_``, ``net5201``) in ``repaired.odb`` is now that
+of ``route.odb``, operation for operation.
+
+With the routed patches kept as held special wiring (2,026,229 shapes
+against 1,916,398), the route did not close:
+
+* Pass 1 (1,816 nets): 6,594, 923, 472, 76 violations in the first four
+  iterations, then 20 from the 7th to the 13th and 17 at the end (11
+  end-of-line keep-out, 3 metal spacing and 3 shorts, among them
+  ``net2519`` against ``net4857`` on M2;
+  ``runs/repair-c/repair-f_pass1_violations.txt``).
+* Pass 2 routed again the 11 named nets and every signal net with a shape
+  within 2 um of a violation: 1,187 nets, 1,198 in all. It fell from 8,221
+  to 62 violations by its 10th iteration and stood there to the 12th; it
+  was stopped there, since a third pass would have released more nets
+  still. The 2 um reach was too wide: it turned 17 local faults into a
+  route of 1,198 nets.
+
+So the chain to ``final.odb`` is again the frozen flow's fill of
+``route.odb`` (``flow/finish.tcl``), and the round stays ``make repair``.
+``eco/import_wires.py`` now also checks that every net that the round did
+not route keeps the start's wire, operation for operation: on the
+``repair-f`` data it passes against ``route.odb`` (87,469 nets kept) and
+fails against the final database of ``repair-e``, whose reordered wires
+hold a short-wire operation that the decoder refuses
+(``runs/repair-c/import_check.txt``). It stopped there at the decoder, so
+its comparison branch has not yet been seen to fail on a wire that decodes.
+
+Next tries, each judged on one route pass: a pass-2 reach of one routing
+track or none (the named nets alone), and the violations of pass 1 seen
+against the new cells' pins, since with every patch held the new cells'
+pin access is tighter than in ``repair-e``.

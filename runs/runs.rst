@@ -277,13 +277,31 @@ routing overflow (share of tiles). Area is standard cells and macros.
      -
    * - ``repair-e``
      - 102d2fd
-     - repair round on ``route-e``, threshold swaps kept in place, setup margin 35; the chain's final database
+     - repair round on ``route-e``, threshold swaps kept in place, setup margin 35; the chain's final database at 102d2fd, whose routed patches its extraction had dropped
      - -2.7 (flow extraction)
      - -6.0
      - -12.6 ps
      -
      - 0
      - 28,677
+   * - ``signoff-f``
+     - 102d2fd
+     - ``make signoff`` from a clean clone: frozen level SIGNOFF FAIL, 22 passed (routing, drc, lvs failed); stopped in the ECO's route
+     - -2.7 (sign-off)
+     - -6.0
+     - -3.8 ps
+     -
+     - 28,941 minimum-area faults and more
+     -
+   * - ``repair-f``
+     - af33733
+     - repair round with its extraction in a session of its own; pass 1 at 17 violations, pass 2 (1,198 nets) at 62 when stopped
+     - not timed
+     -
+     - not timed
+     -
+     - 62 when stopped
+     -
 
 Records
 =======
@@ -305,4 +323,4 @@ Records
 * ``signoff-d.rst``: the whole sign-off of ``route-d``, against ``signoff-c``.
 * ``cts-h.rst``: a trial of the tree stage that feeds the late parents of leaves from higher up.
 * ``route-e.rst``: the whole flow again on a new machine, the port register step, and the repair round's second trial (with ``repair-b``).
-* ``repair-c.rst``: the repair round routed clean, its clock and threshold-swap faults, and the round in the chain (with ``repair-d`` and ``repair-e``).
+* ``repair-c.rst``: the repair round routed clean, its clock, threshold-swap and extraction faults, and why it is out of the chain again (with ``repair-d``, ``repair-e``, ``signoff-f`` and ``repair-f``).

@@ -36,10 +36,18 @@ skew limit at SS. The project's own clock check fails on the spread of the
 `clk` arrivals (137.4 ps against 60 ps). Each miss stands in
 `signoff/pending` with its figure and cause.
 
-The repair round after routing (`make repair`) reaches +20.4 ps of setup
-and meets hold on its own estimate on `route-e`, but its route of the
-1,992 changed nets stopped at 2 shorts, and its second pass at a router
-error; it stays out of the chain to `final.odb` (`runs/route-e.rst`).
+The repair round after routing (`make repair`) now routes its changed
+nets clean with the clock wires held and threshold swaps kept in place
+(`repair-d`, `repair-e`, `runs/repair-c.rst`). Its database `repair-e`
+reached setup -2.7 ps on 6 endpoints and hold -3.8 ps on 3 at sign-off
+(`signoff-f`, a whole `make signoff` from a clean clone of 102d2fd, where
+it was the chain's final database), but routing, DRC and LVS failed there:
+the round extracted parasitics in its repair session, which reordered
+every routed wire and dropped the routed patches. With the extraction in
+a session of its own (`eco/extract.tcl`) the wires stay, and the route of
+the changed nets then stood at 17 violations after one pass and 62 in a
+second that routed 1,198 nets again (`repair-f`). The round is out of the
+chain again, and `final.odb` is the fill of `route.odb` as in `signoff-e`.
 
 The kit-update ECO (`make eco-final`, run `eco-b`, `runs/eco-b.rst`) was
 taken on `route-d`'s final database and has not been run again on
@@ -69,6 +77,7 @@ from (`make handoff`, read back with `make handoff-check`).
 | Setup and hold at global route (after repair) | met | setup -41.8 ps, hold +5.5 ps | `route-e`, 990bef1 |
 | Setup at SS, routed (sign-off extraction, 5% OCV) | met | -39.0 ps, 73 endpoints | `signoff-e`, c826b94 |
 | Hold at FF and SS, both modes, routed | met | -1.2 ps at FF in both modes, 1 endpoint | `signoff-e`, c826b94 |
+| Setup and hold on the repair round's database (out of the chain; its routing, DRC and LVS failed) | met | setup -2.7 ps at SS, 6 endpoints; hold -3.8 ps at FF, 3 endpoints; 2 slew pins | `signoff-f`, 102d2fd |
 | Routing violations | none | none | `route-e`; `signoff-e`, c826b94 |
 | Slew | Liberty's limit of 320 ps | 1 pin over at SS, 343.8 ps (14 on `route-d`, 155 on `route-c`) | `signoff-e`, c826b94 |
 | Port buffers | every port | every port | `signoff-e`, c826b94 |
@@ -126,8 +135,12 @@ Since release 1.0 the frozen block has been rebuilt as `route-e` (990bef1,
 with the tree stage's port register step) and run through `make
 signoff-block` from a clean checkout of c826b94 (`signoff-e`: SIGNOFF
 OPEN, 25 passed). The whole `make signoff` of both levels from one clean
-checkout has still not been run: the ECO's round was not run again on
-`route-e`, and the release bars were not run on it.
+checkout has since been run once, from a clean clone of 102d2fd
+(`signoff-f`), with the repair round's database in the chain: the frozen
+level gave SIGNOFF FAIL with 22 passed (routing, DRC and LVS failed on the
+dropped patches), and the run was stopped in the ECO's route once that
+cause was found, so the ECO level has no verdict from it. The release bars
+were not run again.
 
 ## RTL freeze
 
@@ -177,8 +190,8 @@ the ECO's configuration.
 |---|---|
 | `make synth` | Yosys synthesis to `build/flow/synth.v` and a cell report |
 | `make floorplan`, `pdn`, `scan`, `place` | one OpenROAD script a stage, each writing its database in `build/flow` |
-| `make cts`, `groute`, `route` | clock trees and repair, global and detailed routing |
-| `make repair`, `finish`, `gds` | the repair round after routing on `route.odb` (`eco/`): useful skew on failing gated captures, design, setup and hold repair on extracted parasitics, a delay cell on each hold endpoint that repair leaves inside its margin, design repair again, a route of the changed nets with every other wire held (`eco/route.py`, up to three passes, each in a session of its own), their wires built again in the repaired database (`eco/import_wires.py`), fill and the final views in `build/flow/repair`, which `finish` copies to `build/flow/final.*`; then the GDS |
+| `make cts`, `groute`, `route`, `finish`, `gds` | clock trees and repair, global and detailed routing, fill and the final views, GDS |
+| `make repair` | the repair round after routing on `route.odb` (`eco/`): useful skew on failing gated captures, design, setup and hold repair on parasitics extracted in a session of their own (`eco/extract.tcl`), a delay cell on each hold endpoint that repair leaves inside its margin, design repair again, a route of the changed nets with every other wire held (`eco/route.py`, up to three passes, each in a session of its own), their wires built again in the repaired database with every other wire checked against the start (`eco/import_wires.py`), fill and the final views in `build/flow/repair`; out of the chain to `final.odb` until its route is clean with every held wire kept (`runs/repair-c.rst`) |
 | `make eco-final` | the kit-update ECO on the frozen `final.odb`: the updated kit derived by `eco/kit_update.py` into `build/eco/kit`, then the same repair round with the banned cells swapped and the updated layer RC and extraction rules, to `build/eco/final.odb` and its GDS |
 | `make layer-fit` | wire capacitance per layer fitted to the extracted loads of the final database's worst paths (`runs/layer-fit-a.rst`) |
 | `make handoff`, `handoff-check` | the hand-off views of a routed database (GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes), and their read-back in a fresh session against the port budgets |
@@ -220,12 +233,14 @@ The block is flat, so there is no flat timing script across levels.
   gate `u_lookup.u_decision_gate` at 295 ps. Hold misses by 1.2 ps at FF
   on one scan endpoint, and one pin breaks the slew limit by 23.8 ps.
 - The repair round after routing (`make repair`) fixes these classes on
-  its estimate on `route-e` (+20.4 ps of setup after one delay cell on the
-  decision gate; no hold endpoint inside 10 ps), but its route of 1,992
-  changed nets stood at 2 shorts between a changed and a held net, and the
-  second pass, which routes the nets of the violations alone, stopped with
-  the router's DRT-0218 after a second global route in one session
-  (`runs/route-e.rst`). It stays out of the chain to `final.odb`.
+  its database (`signoff-f`: setup -2.7 ps, hold -3.8 ps, 2 slew pins), but
+  with every routed patch held its route of the changed nets is not yet
+  clean (`repair-f`: 17 violations after pass 1; pass 2, which also routed
+  every signal net within 2 um of a violation, stood at 62), so it is out
+  of the chain to `final.odb` (`runs/repair-c.rst`). Its hold misses come
+  from the design repair that runs after hold repair, and its slew pins
+  from `BUFx2` input buffers that drive hold buffers mended at the
+  flip-flops.
 - The clock tree spreads the `clk` arrivals over 137.4 ps (plan: 60 ps),
   and 63 of 903 port registers sit over 47.2 ps from the mean at SS: the
   late ones hang on east leaves whose parents arrive late. The tree stage
@@ -235,11 +250,12 @@ The block is flat, so there is no flat timing script across levels.
   the spread by 8 ps, and has not been routed.
 - The kit-update ECO was last run as `eco-b` on `route-d` (figures above).
   It misses setup by 53.2 ps and hold by 3.7 ps, 90 port registers sit
-  over the skew limit, and its routing, DRC and LVS fail on held wiring
-  that the read-back of the final database from the spliced DEF changed.
-  The scripts now build the routed nets' wires again in the repaired
-  database itself (`eco/import_wires.py`, c826b94), with no DEF read back;
-  that fix has not been run at the ECO level.
+  over the skew limit, and its routing, DRC and LVS fail on held wiring.
+  Their cause is now known from the frozen level's round (`signoff-f`):
+  the repair session's extraction reordered the routed wires and dropped
+  their patches, not the DEF read-back. The fix (`eco/extract.tcl`) and
+  the check that every net the round does not route keeps its wire
+  (`eco/import_wires.py`) are not yet run at the ECO level.
 - Mutants: 27 of 30 and 19 of 20 in control (`signoff-d`, as in `signoff-c`). Survivor 1
   holds a sequence-number bit of one decision-queue entry at 0, which only
   numbers above 16,383 show (about 8.4 million cycles); `make seq-wrap`
