@@ -288,8 +288,9 @@ if not count:
 if route_pass == ROUTE_PASSES:
     sys.exit(f"eco route: {count} violations left after {ROUTE_PASSES} passes ({drc_report})")
 # the next pass routes again the signal nets that each violation names, and its clock nets only where it
-# names no signal net; the signal nets with a shape within AROUND um of a violation go with them
-AROUND = 2.0
+# names no signal net; the signal nets with a shape within AROUND um of a violation go with them (a reach of
+# 2 um took 17 violations of repair-f's first pass to 1,198 nets and 62 violations)
+AROUND = 0.1
 again = set()
 boxes = []
 margin = round(AROUND * block.getDbUnitsPerMicron())

@@ -209,3 +209,25 @@ Next tries, each judged on one route pass: a pass-2 reach of one routing
 track or none (the named nets alone), and the violations of pass 1 seen
 against the new cells' pins, since with every patch held the new cells'
 pin access is tighter than in ``repair-e``.
+
+repair-g: narrower later passes, by hand
+========================================
+
+On ``repair-f``'s first pass (its wires and its 17 violations), the later
+passes were run by hand (``eco/route.py build/flow/repair --route-pass 2``,
+8 threads) with a reach of 0.1 um around each violation in place of 2 um
+(``runs/repair-c/repair-g_route.txt``):
+
+* Pass 2: the 11 named nets and 61 signal nets touching the violations,
+  72 nets; 1,145, 277, 170, 20 and 14 violations, then 3 from the 7th
+  iteration on (two shorts and one spacing fault on M2 between ``net5980``,
+  ``net6594`` and ``_042746_``, near x 26 to 28 um, y 96 to 100 um, by the
+  core's west edge).
+* Pass 3: those 3 nets and 22 neighbours; 383 down to 7 violations, where
+  it stood from its 6th iteration; stopped.
+
+The narrower reach routes few nets and converges quickly, but in that
+corner every held wire around the three nets stays, and the router finds no
+clean way between them. No final database came of it. The next try there:
+release the held nets whose wires pass the violation's gcell, clock nets
+excepted, rather than only those that touch it.

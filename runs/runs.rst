@@ -302,6 +302,15 @@ routing overflow (share of tiles). Area is standard cells and macros.
      -
      - 62 when stopped
      -
+   * - ``repair-g``
+     - 990009d with the later passes' reach at 0.1 um (committed after)
+     - later route passes by hand on ``repair-f``'s first pass: pass 2 (72 nets) at 3, pass 3 (25 nets) at 7 when stopped
+     - not timed
+     -
+     - not timed
+     -
+     - 7 when stopped
+     -
 
 Records
 =======
@@ -323,4 +332,4 @@ Records
 * ``signoff-d.rst``: the whole sign-off of ``route-d``, against ``signoff-c``.
 * ``cts-h.rst``: a trial of the tree stage that feeds the late parents of leaves from higher up.
 * ``route-e.rst``: the whole flow again on a new machine, the port register step, and the repair round's second trial (with ``repair-b``).
-* ``repair-c.rst``: the repair round routed clean, its clock, threshold-swap and extraction faults, and why it is out of the chain again (with ``repair-d``, ``repair-e``, ``signoff-f`` and ``repair-f``).
+* ``repair-c.rst``: the repair round routed clean, its clock, threshold-swap and extraction faults, and why it is out of the chain again (with ``repair-d``, ``repair-e``, ``signoff-f``, ``repair-f`` and ``repair-g``).

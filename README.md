@@ -236,8 +236,10 @@ The block is flat, so there is no flat timing script across levels.
   its database (`signoff-f`: setup -2.7 ps, hold -3.8 ps, 2 slew pins), but
   with every routed patch held its route of the changed nets is not yet
   clean (`repair-f`: 17 violations after pass 1; pass 2, which also routed
-  every signal net within 2 um of a violation, stood at 62), so it is out
-  of the chain to `final.odb` (`runs/repair-c.rst`). Its hold misses come
+  every signal net within 2 um of a violation, stood at 62; with a reach
+  of 0.1 um, run by hand as `repair-g`, passes 2 and 3 stood at 3 and 7
+  violations by the core's west edge), so it is out of the chain to
+  `final.odb` (`runs/repair-c.rst`). Its hold misses come
   from the design repair that runs after hold repair, and its slew pins
   from `BUFx2` input buffers that drive hold buffers mended at the
   flip-flops.
