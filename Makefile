@@ -108,10 +108,12 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
 	$(call logged,$(OPENROAD) flow/droute.tcl)
 
 # the final database is the repair round's on the routed database (eco/eco.mk: eco/eco.tcl repairs on the
-# routed database's extraction, eco/route_incremental.tcl routes the changed nets in the repaired
-# database, eco/finish.tcl fills and writes the views)
+# routed database's extraction, eco/route.tcl routes every signal net of the repaired database again,
+# eco/mend.sh mends the last setup and hold misses on the routed database's extraction and routes the
+# changed nets, eco/finish.tcl fills and writes the views)
 FINAL_VIEWS := final.odb final.def final.v final.spef
-FINAL_REPORTS := final_tree.txt final_tree_arrivals.txt final_summary.txt eco_recover.txt eco_after.txt
+FINAL_REPORTS := final_tree.txt final_tree_arrivals.txt final_summary.txt eco_recover.txt eco_after.txt \
+  mend_before.txt mend_estimate.txt
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/repair/final.odb
 	@mkdir -p $(FLOW_DIR)/reports
 	cp $(addprefix $(FLOW_DIR)/repair/,$(filter-out final.odb,$(FINAL_VIEWS))) $(FLOW_DIR)/

@@ -22,7 +22,8 @@ $(ECO_DIR)/kit/banned_cells.tcl: $(ECO_DIR)/kit.hash
 $(ECO_DIR)/kit/layer_rc.tcl $(ECO_DIR)/kit/rcx_patterns.rules: $(ECO_DIR)/kit/banned_cells.tcl ;
 
 # a repair round on a routed database (eco/eco.tcl): repair on the start's extraction, a new route of
-# every signal net of the repaired database (eco/route.tcl), then fill and the final views (eco/finish.tcl);
+# every signal net of the repaired database (eco/route.tcl), the mend of the last misses on the routed
+# database's extraction (eco/mend.sh), then fill and the final views (eco/finish.tcl);
 # arguments: the round's folder, its start, its kit folder (empty for the frozen kit) and its kit files
 ROUND_FLOW := $(ROUTE_FLOW) eco/eco.tcl eco/extract.tcl eco/eco_procs.tcl eco/eco_settings.tcl
 round_env = ECO_DIR=$(1) ECO_START=$(2) ECO_KIT_DIR=$(3)
@@ -40,7 +41,13 @@ $(1)/routed.odb: private LOG = $(1)/logs/route.log
 $(1)/routed.odb: $(1)/route.hash
 	$$(call logged,$(call round_env,$(1),$(2),$(3)) $$(OPENROAD) eco/route.tcl)
 
-$(1)/finish.hash: $(ROUTE_FLOW) eco/finish.tcl eco/eco_procs.tcl $(4) $(1)/routed.odb FORCE
+$(1)/mend.hash: $(ROUTE_FLOW) eco/extract.tcl eco/mend.sh eco/mend.tcl eco/mend_procs.tcl eco/mend_settings.tcl \
+  eco/eco_procs.tcl $(4) $(1)/routed.odb FORCE
+	$$(hash_inputs)
+$(1)/mended.odb: $(1)/mend.hash
+	$(call round_env,$(1),$(2),$(3)) OPENROAD='$$(OPENROAD)' eco/mend.sh
+
+$(1)/finish.hash: $(ROUTE_FLOW) eco/finish.tcl eco/eco_procs.tcl $(4) $(1)/mended.odb FORCE
 	$$(hash_inputs)
 $(1)/final.odb: private LOG = $(1)/logs/finish.log
 $(1)/final.odb: $(1)/finish.hash

@@ -3,8 +3,8 @@ set eco_dir $::env(ECO_DIR)
 set kit_dir [expr {[info exists ::env(ECO_KIT_DIR)] ? $::env(ECO_KIT_DIR) : ""}]
 set reports $eco_dir/reports
 
-# the repaired database, routed (eco/route.tcl)
-read_db $eco_dir/routed.odb
+# the repaired database, routed (eco/route.tcl) and mended (eco/mend.sh)
+read_db $eco_dir/mended.odb
 source flow/kit_rules.tcl
 source flow/cts_settings.tcl
 source flow/route_settings.tcl

@@ -1,0 +1,37 @@
+#!/bin/sh
+# the mend after a repair round's route (eco/mend.tcl) with its extraction first, repeated while its
+# detailed route stops on a pin without an access point (DRT-1231): each attempt also destroys the wire
+# of the net of every pin named so far; OPENROAD names the command that runs a script
+set -u
+round=$ECO_DIR
+dir=$round/mend
+logs=$round/logs
+attempts=4
+mkdir -p "$dir" "$logs"
+: > "$dir/access_pins.txt"
+ECO_DIR=$dir ECO_START=$round/routed.odb $OPENROAD eco/extract.tcl > "$logs/mend_extract.log" 2>&1 \
+  || { tail -n 30 "$logs/mend_extract.log"; exit 1; }
+attempt=1
+while :; do
+  log=$logs/mend_$attempt.log
+  if $OPENROAD eco/mend.tcl > "$log" 2>&1; then
+    echo "mend: routed at attempt $attempt"
+    exit 0
+  fi
+  pin=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' "$log" | head -n 1)
+  if [ -z "$pin" ]; then
+    tail -n 30 "$log"
+    exit 1
+  fi
+  if grep -qxF "$pin" "$dir/access_pins.txt"; then
+    echo "mend: attempt $attempt stopped on $pin again"
+    exit 1
+  fi
+  echo "$pin" >> "$dir/access_pins.txt"
+  echo "mend: attempt $attempt stopped on $pin without an access point"
+  attempt=$((attempt + 1))
+  if [ "$attempt" -gt "$attempts" ]; then
+    echo "mend: no route after $attempts attempts"
+    exit 1
+  fi
+done

@@ -1,0 +1,28 @@
+# the mend after a repair round's route (eco/mend.tcl): the last setup and hold misses on the routed
+# database's own extraction, fixed without a new route of the unchanged nets
+
+# setup: the cells of each path under this slack at SS (ps) take the SLVT view of the same layout, at most
+# this many paths in each of at most this many rounds; the ECO's route left one SRAM enable path at
+# -9.3 ps (eco-c) through 13 LVT cells, 5 of them a chain of long-wire buffers
+set mend_setup_margin 5
+set mend_swap_paths 200
+set mend_swap_rounds 3
+
+# slew and capacitance: design repair with this margin (%); the ECO's route left two pins over 320 ps at SS
+# (eco-d: 352.1 ps at place2321/A, 321.4 ps at u_axi_master.r_data_reg[98]_reg/D)
+set mend_slew_margin 5
+
+# hold: a delay cell on each endpoint under this slack at FF (ps) whose setup at SS keeps this much room,
+# in up to this many passes; the frozen round's route left -0.5 ps at one SRAM write pin (signoff-g), and
+# the ECO's 30 inputs at -26.2 ps, which take two or three cells of 10 to 15 ps each
+set mend_hold_cell HB1xp67_ASAP7_75t_L
+set mend_hold_margin 5
+set mend_hold_setup_room 30
+set mend_hold_most 300
+set mend_hold_passes 3
+
+# the detailed route of the changed nets and of the signal nets on standard cells within this distance
+# (um, four rows) of a changed cell, whose wires are the only ones destroyed; at 2 um and with the SRAMs
+# counted, 8 delay cells on repair-j freed 955 nets
+set mend_free_halo 1.08
+set mend_route_end_iterations 16
