@@ -349,9 +349,45 @@ routing overflow (share of tiles). Area is standard cells and macros.
      - 28,419
    * - ``eco-c``
      - 1e2a85a
-     - the kit-update ECO's repair on ``repair-j``: -19.7 ps before repair, -12.8 ps on its estimate after; its route was started after ``signoff-g`` and had not ended when these records were written
-     - -12.8 (estimate)
-     - -17.4
+     - the kit-update ECO's repair on ``repair-j``: -19.7 ps before repair, -12.8 ps on its estimate after; routed clean (every net again, 73 minutes), then -9.3 ps on its extraction
+     - -9.3 (ECO extraction)
+     - -9.3
+     - -26.2 ps at FF (30 inputs)
+     -
+     - 0
+     -
+   * - ``eco-d``
+     - 67bf4c8
+     - ``make eco-verdicts`` on ``eco-c``: SIGNOFF FAIL, 23 passed; routing, DRC and LVS pass for the first time at the ECO level (failed only on the four old pending rows); open: slack, clocks, electrical; record: no ECO row in ``runs/signoff.csv``
+     - -9.3
+     - -9.3
+     - -13.0 ps at FF (14)
+     -
+     - 0
+     -
+   * - ``mend-a``
+     - 6d3b8e0
+     - the mend after the repair round's route (``eco/mend.sh``) on ``repair-j``: 8 delay cells and 1 buffer, 471 nets routed again, clean at the second attempt (DRT-1231 on an unchanged scan-enable pin in the first); at the ECO level by hand on ``eco-c``: 13 SLVT swaps, 5 buffers and 121 delay cells, stopped on DRT-1231 in the route's third iteration
+     - +12.2 (flow's extraction)
+     - 0
+     - +3.2 ps at FF
+     -
+     - 0
+     - 28,683
+   * - ``signoff-h``
+     - 6d3b8e0
+     - ``make signoff-block SIGNOFF_FLAGS=--record`` in the working build folder on ``mend-a``: SIGNOFF FAIL, 26 passed; slack failed only on the pending hold row, under which nothing fails now; open: clocks (85 of 903 port registers)
+     - +12.2
+     - 0
+     - +3.2 ps at FF
+     -
+     - 0
+     - 28,683
+   * - ``eco-e``
+     - 6d3b8e0
+     - the kit-update ECO's repair on the mended frozen database: -20.2 ps before repair (47 reg-to-reg endpoints), -14.4 ps on its estimate after; route, mend and sign-off not run in this session
+     - -14.4 (estimate)
+     - -26.6
      - +10.0 ps at FF (estimate)
      -
      - not routed
@@ -379,4 +415,6 @@ Records
 * ``route-e.rst``: the whole flow again on a new machine, the port register step, and the repair round's second trial (with ``repair-b``).
 * ``repair-c.rst``: the repair round routed clean, its clock, threshold-swap and extraction faults, and why it is out of the chain again (with ``repair-d``, ``repair-e``, ``signoff-f``, ``repair-f`` and ``repair-g``).
 * ``repair-h.rst``: the round's route redone, useful skew on the launch side, and the round back in the chain (with ``repair-i``, ``repair-j`` and ``signoff-g``).
-* ``eco-c.rst``: the kit-update ECO's repair on ``repair-j``, not yet routed.
+* ``eco-c.rst``: the kit-update ECO on ``repair-j``, routed, and its sign-off (with ``eco-d``).
+* ``mend-a.rst``: the mend after the repair round's route, at both levels, and the frozen block's sign-off after it (with ``signoff-h``).
+* ``eco-e.rst``: the kit-update ECO's repair on the mended frozen database.

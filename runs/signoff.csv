@@ -3,16 +3,16 @@ creede_dsc,bench_average_chunk_bytes,255.2
 creede_dsc,bench_decision_latency_max,12
 creede_dsc,bench_stream_bytes_per_cycle,8
 creede_dsc,bench_stream_delay_cycles,1024
-creede_dsc,cell_area_um2,14374.3
+creede_dsc,cell_area_um2,14374.9
 creede_dsc,core_area_um2,50753
 creede_dsc,die_area_um2,52836.2
 creede_dsc,excepted_endpoints,9215
 creede_dsc,exceptions,14
-creede_dsc,hold_slack_ns,-0.000485
+creede_dsc,hold_slack_ns,0.003199
 creede_dsc,max_delays_ns,0.943
 creede_dsc,period_ns,0.943
-creede_dsc,power_mw,167.54
-creede_dsc,setup_slack_ns,0.010327
+creede_dsc,power_mw,167.541
+creede_dsc,setup_slack_ns,0.012231
 creede_dsc,synth_cells,75827
 creede_dsc,timed_endpoints,93544
-creede_dsc,wire_length_um,801451
+creede_dsc,wire_length_um,801461

@@ -11,7 +11,7 @@ History segments spill to and refill from DRAM over a 256-bit AXI4 port. The
 block holds 18 SRAM macros (two `fakeram_256x128` for the delay line, sixteen
 `fakeram_256x64` for the index and the segment store).
 
-![routed block (repair-j, the final database), macro row along the north edge](runs/repair-h/final.png)
+![routed block (repair-j with its mend, the final database), macro row along the north edge](runs/mend-a/final.png)
 
 The specification is in `doc/plan.rst` (function, pipeline, memories, size,
 clocking, floorplan and power grid) and `doc/interface.rst` (ports,
@@ -23,86 +23,84 @@ owner of the top level.
 
 The block is not signed off at either level.
 
-The frozen block's final database is now the repair round after routing
-(`make repair`, run `repair-j`, `runs/repair-h.rst`) on `route-e`'s
-routed database (`route-e`, `runs/route-e.rst`): useful skew on failing
-gated launches and captures, design, setup and hold repair on the routed
-database's extraction, and a new route of every signal net, clean in 70
-minutes. `make signoff-block` from a clean checkout of 1e2a85a
-(`signoff-g`) gives SIGNOFF FAIL with 25 checks passed: setup is met at
-every corner in both modes (+10.3 ps at SS) and no pin breaks the slew
-limit, so slack and electrical failed only on the two pending rows for
-setup and slew, which no longer miss and are now removed. Routing, DRC,
-LVS, IR drop (2.04%), the bench, coverage, mutants, gate-level runs,
-equivalence and the SDC checks pass. What misses: hold by 0.5 ps at FF
-on one SRAM write endpoint, 65 of 903 port registers over the skew limit
-at SS, and the project's own clock check on the spread of the `clk`
-arrivals (134.4 ps against 60 ps). Each stands in `signoff/pending` with
-its figure and cause; the run was not repeated with the new rows, so the
-verdict that they give (SIGNOFF OPEN is expected) is not yet seen.
+The frozen block's final database is the repair round after routing
+(`make repair`, `runs/repair-h.rst`) on `route-e`'s routed database,
+followed by the mend (`eco/mend.sh`, `runs/mend-a.rst`): on the routed
+database's own extraction, the last hold misses get delay cells, slew
+misses a buffer and setup misses the SLVT view of their cells, and only
+the changed nets and their neighbours are routed again. On `repair-j`
+the mend put a delay cell on 8 endpoints (the SRAM write pin that
+`signoff-g` failed by 0.5 ps among them) and one buffer, and routed clean
+in its second attempt (`mend-a`); the flow's extraction then gives no
+failing endpoint, setup +12.2 ps at SS and hold +3.2 ps at FF.
+`make signoff-block SIGNOFF_FLAGS=--record` on that database
+(`signoff-h`) gives SIGNOFF FAIL with 26 checks passed: setup and hold are
+met at every corner in both modes (setup +12.2 ps at SS, hold +3.2 ps at
+FF), and slack failed only on the pending row for hold, under which
+nothing fails now and which is removed since. Routing, DRC, LVS, IR drop
+(2.04%), slew, the bench, coverage, mutants, gate-level runs, equivalence
+and the SDC checks pass. What still misses: 85 of 903 port registers over
+the skew limit at SS (clocks, open under its pending row), and the
+project's own clock check on the spread of the `clk` arrivals (135.5 ps
+against 60 ps). With the hold row gone, the same run gives SIGNOFF OPEN;
+that verdict is read from the run's checks and was not seen in a run of
+its own.
 
-Before it, the round had routed only its changed nets with every other
-wire held, and did not close (`repair-f`, `repair-g`,
-`runs/repair-c.rst`); the detailed router's incremental mode stopped on
-pins of unchanged scan nets without an access point (`repair-h`,
-`repair-i`).
-
-The kit-update ECO (`make eco-final`, run `eco-b`, `runs/eco-b.rst`) was
-taken on `route-d`'s final database; its figures below are `eco-b`'s. On the new
-final database its repair (`eco-c`, `runs/eco-c.rst`) starts from -19.7 ps
-under the updated rules and reaches -12.8 ps on its estimate; its route had not
-ended when this was written, so the ECO level has no verdict on it yet. The
-figures below are `eco-b`'s, made with the scripts of
-e68641c. It is taken on the frozen block's final database: `eco/kit_update.py` derives the
-updated kit (132 banned cells: every xp33 cell and the SLVT flip-flops,
-latches and clock gates; capacitance +12% on M1 to M4 and +8% on M5 to M7
-in the layer RC and the extraction rules) into `build/eco/kit`, and the
-repair round of `eco/` re-times, repairs and routes the changed nets on a
-copy. The frozen block holds no banned cell, so the kit update needed no
-cell swap and no RTL or test patch. The updated rules cost the worst path
-35.6 ps (-41.6 to -77.2 ps); useful skew on three clock gates, repair and a
-clean route of the 2,328 changed nets bring it back to -53.2 ps. Its
-`signoff` run (`eco-a` under `build/signoff`, `signoff/creede_dsc_eco.toml`)
-gives SIGNOFF FAIL with 23 checks passed (the ECO's pending rows were written after it): setup, hold, port register skew and one slew pin, and 13,103 corner-spacing faults, 21 M2 wire pieces missing from the GDS and new DRC markers, which come from reading the final database back from the spliced DEF. The ECO database is what the hand-off views are built
-from (`make handoff`, read back with `make handoff-check`).
+The kit-update ECO (`make eco-final`) on `repair-j` (`eco-c`, signed as
+`eco-d`, `runs/eco-c.rst`) routed clean with the new route of every net,
+and its routing, DRC and LVS pass for the first time; it fails setup by
+9.3 ps (1 endpoint), hold by 13.0 ps at FF (14 endpoints, AXI inputs whose
+capture clocks the new route made later), 2 slew pins and the port
+register skew (197 of 903). The mend taken by hand on `eco-c` cleared every
+miss on its estimate, but its route stopped on a pin without an access
+point after 51 minutes (`runs/mend-a.rst`), so it has no verdict. The ECO
+is being run again on the mended frozen database; it has no verdict on it.
+`eco/kit_update.py` derives the updated kit (132 banned cells: every xp33
+cell and the SLVT flip-flops, latches and clock gates; capacitance +12% on
+M1 to M4 and +8% on M5 to M7 in the layer RC and the extraction rules)
+into `build/eco/kit`, and the repair round of `eco/` re-times, repairs,
+routes and mends a copy. The frozen block holds no banned cell, so the
+kit update needed no cell swap and no RTL or test patch. The ECO database
+is what the hand-off views are built from (`make handoff`, read back with
+`make handoff-check`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Stream rate | 8 bytes a cycle | 8.000 | `signoff-g`, 1e2a85a |
-| Stream delay | exactly 1,024 cycles | 1,024 on every beat | `signoff-g`, 1e2a85a |
-| Decision latency | at most 12 cycles | 12 | `signoff-g`, 1e2a85a |
-| Bench runs | all pass | 16 of 16 items | `signoff-g`, 1e2a85a |
-| Coverage | 90% of lines and branches | 100% of lines and branches, with two written exclusions | `signoff-g`, 1e2a85a |
-| Mutants | 85% of all, 70% in control | 27 of 30 (90%), 19 of 20 (95%) | `signoff-g`, 1e2a85a |
+| Stream rate | 8 bytes a cycle | 8.000 | `signoff-h`, 6d3b8e0 |
+| Stream delay | exactly 1,024 cycles | 1,024 on every beat | `signoff-h`, 6d3b8e0 |
+| Decision latency | at most 12 cycles | 12 | `signoff-h`, 6d3b8e0 |
+| Bench runs | all pass | 16 of 16 items | `signoff-h`, 6d3b8e0 |
+| Coverage | 90% of lines and branches | 100% of lines and branches, with two written exclusions | `signoff-h`, 6d3b8e0 |
+| Mutants | 85% of all, 70% in control | 27 of 30 (90%), 19 of 20 (95%) | `signoff-h`, 6d3b8e0 |
 | Setup slack at SS, placed (ideal clocks) | within about 5% of 943 ps, and about 30 ps for the kit update | +24.0 ps, TNS 0 | `route-d` placement, 05f531b |
 | Setup and hold at global route (after repair) | met | setup -41.8 ps, hold +5.5 ps | `route-e`, 990bef1 |
-| Setup at SS, routed (sign-off extraction, 5% OCV) | met | +10.3 ps at SS (func), +206.6 ps (shift); -39.0 ps on `signoff-e` before the repair round | `signoff-g`, 1e2a85a |
-| Hold at FF and SS, both modes, routed | met | -0.5 ps at FF in both modes, 1 endpoint; +10.5 ps at SS | `signoff-g`, 1e2a85a |
-| Routing violations | none | none | `repair-j`; `signoff-g`, 1e2a85a |
-| Slew | Liberty's limit of 320 ps | no pin over (1 on `signoff-e`, 14 on `route-d`, 155 on `route-c`) | `signoff-g`, 1e2a85a |
-| Port buffers | every port | every port | `signoff-g`, 1e2a85a |
-| Port register skew | within 5% of the period of the mean arrival | 65 of 903 over at SS (53 at TT, 34 at FF), worst +62.4 ps | `signoff-g`, 1e2a85a |
-| Clock slew at registers, TT | at most 60 ps | no pin over, worst 46.0 ps | `signoff-g`, 1e2a85a |
-| Clock insertion and spread (design plan) | `clk` at most 460 ps and 60 ps | 442.1 ps, 134.4 ps | `make clock-tree` on `repair-j` (`signoff-g`) |
-| Static IR drop | at most 3% | 2.04% (estimate: SRAM power from the specification) | `signoff-g`, 1e2a85a |
-| Equivalence, synthesized and RTL to routed | every register | every register | `signoff-g`, 1e2a85a |
-| DRC, LVS, gate-level bench | pass | pass | `signoff-g`, 1e2a85a |
+| Setup at SS, routed (sign-off extraction, 5% OCV) | met | +12.2 ps at SS (func), +204.7 ps (shift); -39.0 ps on `signoff-e` before the repair round | `signoff-h`, 6d3b8e0 |
+| Hold at FF and SS, both modes, routed | met | +3.2 ps at FF in both modes, +13.0 ps at SS (-0.5 ps on `signoff-g`, before the mend) | `signoff-h`, 6d3b8e0 |
+| Routing violations | none | none | `mend-a`; `signoff-h`, 6d3b8e0 |
+| Slew | Liberty's limit of 320 ps | no pin over (1 on `signoff-e`, 14 on `route-d`, 155 on `route-c`) | `signoff-h`, 6d3b8e0 |
+| Port buffers | every port | every port | `signoff-h`, 6d3b8e0 |
+| Port register skew | within 5% of the period of the mean arrival | 85 of 903 over at SS (53 at TT, 49 at FF), worst +63.7 ps | `signoff-h`, 6d3b8e0 |
+| Clock slew at registers, TT | at most 60 ps | no pin over, worst 46.0 ps | `signoff-h`, 6d3b8e0 |
+| Clock insertion and spread (design plan) | `clk` at most 460 ps and 60 ps | 443.4 ps, 135.5 ps | `make clock-tree` on `mend-a` (`signoff-h`) |
+| Static IR drop | at most 3% | 2.04% (estimate: SRAM power from the specification) | `signoff-h`, 6d3b8e0 |
+| Equivalence, synthesized and RTL to routed | every register | every register | `signoff-h`, 6d3b8e0 |
+| DRC, LVS, gate-level bench | pass | pass | `signoff-h`, 6d3b8e0 |
 | Utilization at the floorplan | 52% | 52.33% | `route-d` placement, 05f531b |
 | Outline | 2:1, fixed at RTL freeze | core 318.60 x 159.30 um | `route-d`, 05f531b |
-| SLVT share | at most 32% of instances | 3.69% of 89,328 cells | `check_cells.py` on `repair-j` |
-| Banned cells of the kit update | none | none | `check_cells.py` on `repair-j` |
-| Macros | 18, R0, north row, 0.96 um apart in a column | met | `check_floorplan.py` on `repair-j` (`signoff-g`) |
-| Scan shift, four-state reset (own) | every chain, no unknown control output | pass | `signoff-g`, 1e2a85a |
+| SLVT share | at most 32% of instances | 3.69% of 89,337 cells | `check_cells.py` on `mend-a` (`signoff-h`) |
+| Banned cells of the kit update | none | none | `check_cells.py` on `mend-a` |
+| Macros | 18, R0, north row, 0.96 um apart in a column | met | `check_floorplan.py` on `mend-a` (`signoff-h`) |
+| Scan shift, four-state reset (own) | every chain, no unknown control output | pass | `signoff-h`, 6d3b8e0 |
 | Sequence wrap, review row 16 (own) | no hit on the previous pass | pass | `make seq-wrap`, b5b3cd2 |
-| ECO: banned cells | none | none of 89,213 cells (`check_cells.py`) | `eco-b` |
-| ECO: outline, pins, pin order, logic of the frozen block | kept | kept (`[frozen]` passes) | `eco-b` sign-off |
-| ECO: macro places and orientations | those of the frozen block | kept (`check_macros.py`) | `eco-b` |
-| ECO: setup at SS, updated extraction | met | -53.2 ps, 39 endpoints (frozen database re-timed: -77.2 ps) | `eco-b` sign-off |
-| ECO: hold at FF, both modes | met | -3.7 ps, 10 endpoints | `eco-b` sign-off |
-| ECO: slew | 320 ps | 1 pin over, 335.2 ps | `eco-b` sign-off |
-| ECO: routing, DRC and the GDS against the database | pass | fail: 13,103 corner-spacing faults; 21 M2 wire pieces missing from the GDS, and new spacing and enclosure markers on M2, M3, M4 and V1 | `eco-b` sign-off |
-| ECO: static IR drop | at most 3% | 2.07% on VDD, 1.92% on VSS (estimate: SRAM power from the specification) | `eco-b` sign-off |
-| ECO: SLVT share | at most 32% | 3.83% | `eco-b` |
+| ECO: banned cells | none | none of 89,614 cells (`check_cells.py`) | `eco-c` (`eco-d`), 67bf4c8 |
+| ECO: outline, pins, pin order, logic of the frozen block | kept | kept (`[frozen]` passes) | `eco-d` sign-off, 67bf4c8 |
+| ECO: macro places and orientations | those of the frozen block | kept (`check_macros.py`) | `eco-c` (`eco-d`), 67bf4c8 |
+| ECO: setup at SS, updated extraction | met | -9.3 ps, 1 endpoint (frozen database re-timed: -19.7 ps) | `eco-d` sign-off of `eco-c`, 67bf4c8 |
+| ECO: hold at FF, both modes | met | -13.0 ps at FF, 14 endpoints in mode func; -3.9 ps, 10 in mode shift | `eco-d`, 67bf4c8 |
+| ECO: slew | 320 ps | 2 pins over, 352.1 ps | `eco-d`, 67bf4c8 |
+| ECO: routing, DRC and the GDS against the database | pass | pass | `eco-d`, 67bf4c8 |
+| ECO: static IR drop | at most 3% | 2.06% on VDD, 1.92% on VSS (estimate: SRAM power from the specification) | `eco-d`, 67bf4c8 |
+| ECO: SLVT share | at most 32% | 3.78% | `eco-c` (`eco-d`), 67bf4c8 |
 
 Slack figures on paths through the SRAMs rest on their typical-only timing
 views, with a 10% derate, and are estimates.
@@ -143,13 +141,15 @@ cause was found, so the ECO level has no verdict from it. The release bars
 were not run again.
 
 The frozen block's final database is now the repair round `repair-j`
-(1e2a85a). `make signoff-block SIGNOFF_FLAGS=--record` from a clean clone
-of 1e2a85a (`signoff-g`, `runs/repair-h.rst`) gave SIGNOFF FAIL with 25
-passed, where slack and electrical failed only on the pending rows for
-setup and slew, which no longer miss and are removed since. The ECO level
-was not run to a verdict on it, and the release bars were not run on it;
-release 1.0 stays `route-d` and `eco-b` until both levels have been run
-from one clean checkout.
+(1e2a85a) with its mend (`mend-a`). `make signoff-block
+SIGNOFF_FLAGS=--record` on it (`signoff-h`, `runs/mend-a.rst`) gave
+SIGNOFF FAIL with 26 passed, where slack failed only on the pending row
+for hold, which no longer misses and is removed since; that run was made
+in the working build folder, not from a clean clone. The ECO level was
+signed off on `repair-j` before the mend (`eco-d`: SIGNOFF FAIL, 23
+passed) and has no verdict on the mended database. The release bars were
+not run on either; release 1.0 stays `route-d` and `eco-b` until both
+levels have been run from one clean checkout.
 
 ## RTL freeze
 
@@ -200,8 +200,8 @@ the ECO's configuration.
 | `make synth` | Yosys synthesis to `build/flow/synth.v` and a cell report |
 | `make floorplan`, `pdn`, `scan`, `place` | one OpenROAD script a stage, each writing its database in `build/flow` |
 | `make cts`, `groute`, `route`, `finish`, `gds` | clock trees and repair, global and detailed routing, the final views (the repair round's, below), GDS |
-| `make repair` | the repair round after routing on `route.odb` (`eco/`), whose final views are the chain's `final.odb`: useful skew on failing gated launches (a clock gate fed one buffer earlier) and captures (delay cells), design, setup and hold repair on parasitics extracted in a session of their own (`eco/extract.tcl`), a delay cell on each hold endpoint that repair leaves inside its margin, design repair, hold repair and design repair again, a new route of every signal net (`eco/route.tcl`), fill and the final views in `build/flow/repair` (`runs/repair-h.rst`) |
-| `make eco-final` | the kit-update ECO on the frozen `final.odb`: the updated kit derived by `eco/kit_update.py` into `build/eco/kit`, then the same repair round with the banned cells swapped and the updated layer RC and extraction rules, to `build/eco/final.odb` and its GDS |
+| `make repair` | the repair round after routing on `route.odb` (`eco/`), whose final views are the chain's `final.odb`: useful skew on failing gated launches (a clock gate fed one buffer earlier) and captures (delay cells), design, setup and hold repair on parasitics extracted in a session of their own (`eco/extract.tcl`), a delay cell on each hold endpoint that repair leaves inside its margin, design repair, hold repair and design repair again, a new route of every signal net (`eco/route.tcl`), the mend of the last misses on the routed database's extraction with the changed nets routed again (`eco/mend.sh`, `runs/mend-a.rst`), fill and the final views in `build/flow/repair` (`runs/repair-h.rst`) |
+| `make eco-final` | the kit-update ECO on the frozen `final.odb`: the updated kit derived by `eco/kit_update.py` into `build/eco/kit`, then the same repair round and mend with the banned cells swapped and the updated layer RC and extraction rules, to `build/eco/final.odb` and its GDS |
 | `make layer-fit` | wire capacitance per layer fitted to the extracted loads of the final database's worst paths (`runs/layer-fit-a.rst`) |
 | `make handoff`, `handoff-check` | the hand-off views of a routed database (GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes), and their read-back in a fresh session against the port budgets |
 | `make signoff` | both levels from the same build: the frozen block (`make signoff-block`: the whole `signoff` run of `signoff/creede_dsc.toml` with its own `--out`, and the own checks) and then its kit-update ECO (`make eco-verdicts`: `signoff/creede_dsc_eco.toml`, the macro check against the frozen database and the own checks on the ECO's views), with one summary of verdicts |
@@ -235,30 +235,48 @@ The block is flat, so there is no flat timing script across levels.
 
 ## Open
 
-- Hold misses by 0.5 ps at FF in both modes on one endpoint, the SRAM
-  write data `u_resident_m1` `wd_in[40]` from `refill_buffer_head[104]`
-  (`signoff-g`). The repair round leaves every endpoint at +10.0 ps or
-  more on its estimate; the new route of every net takes the rest on this
-  path. A last hold fix on the routed database, as a stage of its own, is
-  not written.
-- The clock tree spreads the `clk` arrivals over 134.4 ps (plan: 60 ps),
-  and 65 of 903 port registers sit over 47.2 ps from the mean at SS: the
-  late ones hang on east leaves whose parents arrive late. The tree stage
+- The clock tree spreads the `clk` arrivals over 135.5 ps (plan: 60 ps,
+  `mend-a`), and 85 of 903 port registers sit over 47.2 ps from the mean
+  at SS (`signoff-h`): the late ones hang on east leaves whose parents arrive late. The tree stage
   moves port registers to leaves near the mean within 40 um (51 moved);
   the trial `cts-h` (`runs/cts-h.rst`), which feeds late parents from
   higher up, took the count on the estimate from 68 to 24 and widened the
   spread by 8 ps, and has not been routed.
-- The repair round routes every signal net again (70 minutes, 38.7 GB):
-  routes that kept the unchanged wires did not close (`runs/repair-c.rst`,
-  `runs/repair-h.rst`). Its cached result was made with 4 threads for the
-  repair step and 8 for the route; `make` runs both with 8.
-- The kit-update ECO was last signed off as `eco-b` on `route-d` (figures
-  above): setup -53.2 ps, hold -3.7 ps, 90 port registers over the skew
-  limit, and routing, DRC and LVS faults from the extraction that
-  reordered the routed wires (fixed since, `eco/extract.tcl`). On the new
-  final database its repair reaches -12.8 ps on its estimate (`eco-c`),
-  worst from the input `axi_wready` into the W-channel output gates'
-  enables; its route, extraction and sign-off are still to run.
+- The repair round routes every signal net again (70 minutes, 38.7 GB),
+  clock nets too: routes that kept the unchanged wires did not close
+  (`runs/repair-c.rst`, `runs/repair-h.rst`). The new clock wires moved
+  capture clocks by about 20 ps at the ECO level (`eco-d`), which the
+  repair's estimate could not see. Keeping the clock nets' wires in that
+  route is not tried; it changes the frozen round's route and so its
+  result. Its cached result was made with 4 threads for the repair step
+  and 8 for the route; `make` runs both with 8.
+- The mend routes the changed nets and the nets on cells within 1.08 um
+  of them, and runs again when the router stops on a pin without an
+  access point (DRT-1231). On the frozen block (9 cells) it routed clean
+  at the second attempt; at the ECO level (126 cells, 5,729 nets) the
+  first attempt stopped after 51 minutes in the router's third iteration,
+  on a net it had not freed (`runs/mend-a.rst`). A mend of that size has
+  no routed result yet.
+- The kit-update ECO on `repair-j` (`eco-d`) misses setup by 9.3 ps,
+  hold by 13.0 ps at FF, 2 slew pins, the port register skew (197 of 903)
+  and the clock spread (156.4 ps); the mend cleared the timing misses on
+  its estimate but has no route at that size. The ECO on the mended frozen
+  database has no verdict.
+- `report_path_classes` (`eco/eco_procs.tcl`) gives a class with no
+  failing endpoint the slack of the first path group's worst path, not the
+  class's own, and `mend_hold_endpoints` prints its "worst hold at FF" the
+  same way (for example +468.3 ps for reg-to-reg setup in
+  `runs/mend-a/eco_after.txt`); only its failing counts and totals, and
+  the worst of a class that fails, are read in the records. The fix
+  changes the round's input hash, so it waits for the next run of the
+  round, as do the near-copies below.
+- `signoff-h` ran in the working build folder. A whole `make signoff` of
+  both levels from one clean checkout, and the release bars, have not been
+  run on the current databases.
+- `eco/eco.tcl` locks, legalizes and frees changed nets inline where
+  `eco/mend_procs.tcl` has procedures for it (`legalize_changed`,
+  `free_changed_nets`), and `eco/route.tcl` checks its route as
+  `write_if_routed` does.
 - `eco/eco_procs.tcl` has two pairs of near-copies (`failing_gates` and
   the gate search of `advance_launch_gates`, `launch_slack` and
   `capture_slack`); folding them changes the round's input hash, so it
