@@ -12,9 +12,10 @@ design plan, section Floorplan and power grid.
 The hand-off views are built by ``make handoff`` from the source database
 (``HANDOFF_SOURCE``, by default the kit-update ECO database in
 ``build/eco``) into ``build/handoff``. Every figure below names the run or
-file it comes from. Figures marked *eco-b* come from the views of the ECO
-database of run ``eco-b`` (``runs/eco-b.rst``), read back once in a fresh
-session by ``make handoff-check``. Figures marked *route-a* come from the
+file it comes from. Figures marked *eco-e* come from the views of the ECO
+database of run ``eco-e`` (``runs/eco-e.rst``), read back once in a fresh
+session by ``make handoff-check``; those marked *eco-b* come from the
+views of the earlier ECO database ``eco-b`` (``runs/eco-b.rst``). Figures marked *route-a* come from the
 views of the routed database of run ``route-a``, before the ECO; they are
 pin places and sides, which the floorplan fixes and which the ECO's
 sign-off holds (``[frozen]`` keeps pins and pin order, passed in
@@ -249,7 +250,7 @@ must reach the block's clock pin that much ahead of the top's registers
 that talk to the block. The timing models carry the block's clock tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
-.. list-table:: Clock figures of the timing models (eco-b)
+.. list-table:: Clock figures of the timing models (eco-e)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -261,32 +262,32 @@ that talk to the block. The timing models carry the block's clock tree as
    * - ``clk`` pin load (fF)
      - 12.23
      - 12.59
-     - 13.15
+     - 13.14
      - ``.lib``
    * - ``clk`` clock tree path, rise, min and max (ps)
-     - 241.3, 418.0
-     - 191.2, 319.5
-     - 161.0, 271.1
+     - 232.3, 418.7
+     - 183.2, 331.9
+     - 154.7, 283.5
      - ``.lib``
    * - ``clk`` mean arrival at the registers (ps)
-     - 331.5
-     - 254.0
-     - 210.5
+     - 331.7
+     - 254.6
+     - 211.2
      - ``_clocks.txt``
    * - ``rclk`` pin load (fF)
-     - 6.83
-     - 7.19
-     - 7.74
+     - 6.85
+     - 7.21
+     - 7.76
      - ``.lib``
    * - ``rclk`` clock tree path, rise, min and max (ps)
-     - 131.3, 154.5
-     - 98.7, 114.8
-     - 80.4, 92.4
+     - 131.3, 155.5
+     - 98.8, 116.1
+     - 80.4, 93.7
      - ``.lib``
    * - ``rclk`` mean arrival at the registers (ps)
-     - 143.9
-     - 107.4
-     - 86.7
+     - 143.4
+     - 107.0
+     - 86.5
      - ``_clocks.txt``
 
 These figures are taken from the clock pin with no driving cell. The
@@ -475,9 +476,9 @@ pin that the abstract and the model do not share, and on any port that is
 neither a clock, held in mode ``func``, listed as constant or unread, nor
 timed at setup and hold. Its worst slack by port group at SS stands beside
 the block's own, read on the layout with the same constraints, with the
-5% derates and without them (route-a).
+5% derates and without them.
 
-.. list-table:: Port slack at SS (ps, eco-b)
+.. list-table:: Port slack at SS (ps, eco-e, ``runs/eco-e/read_back.txt``)
    :header-rows: 1
 
    * - Ports
@@ -488,56 +489,56 @@ the block's own, read on the layout with the same constraints, with the
      - Block nominal, setup
      - Block nominal, hold
    * - ``s_axis_*`` in
-     - 118.9
-     - 109.9
-     - 57.7
-     - 57.2
-     - 110.8
-     - 99.3
+     - 155.5
+     - 139.1
+     - 97.2
+     - 84.7
+     - 147.3
+     - 128.3
    * - ``m_axis_*`` out
-     - 286.2
-     - 78.7
-     - 283.4
-     - 65.0
-     - 295.4
-     - 68.8
+     - 264.8
+     - 83.9
+     - 261.1
+     - 69.5
+     - 274.1
+     - 73.5
    * - ``axi_*`` in
-     - 79.2
-     - 85.9
-     - 28.5
-     - 32.1
-     - 75.5
-     - 73.0
+     - 88.3
+     - 81.7
+     - 32.6
+     - 32.3
+     - 84.7
+     - 67.6
    * - ``axi_*`` out
-     - 39.1
-     - 152.6
-     - 29.5
-     - 131.4
-     - 47.2
-     - 138.7
+     - 49.4
+     - 163.5
+     - 40.0
+     - 139.8
+     - 57.1
+     - 147.6
    * - ``reg_*`` in
-     - 3,266.8
-     - 55.2
-     - 3,222.4
-     - 31.4
-     - 3,262.2
-     - 48.6
+     - 3,269.2
+     - 55.9
+     - 3,225.2
+     - 32.1
+     - 3,264.9
+     - 49.0
    * - ``reg_*`` out
-     - 3,836.4
-     - 89.5
-     - 3,835.4
-     - 79.9
-     - 3,841.9
-     - 84.6
+     - 3,831.6
+     - 89.9
+     - 3,830.0
+     - 80.6
+     - 3,836.8
+     - 85.3
 
 The read-back follows the block's nominal setup within 10 ps, and reads up
-to 61 ps better than the block with derates (setup at the ``s_axis_*``
+to 58 ps better than the block with derates (setup at the ``s_axis_*``
 inputs), because the models carry no derate, the top drives its inputs
 through a buffer, and the late clock-to-output stands for the early one.
 Hold at the top read through the models needs that much margin, or flat
 timing with the netlist and SPEF. Every port group meets its budget at SS
-in the block itself on the ECO database (``eco-b``); the ``axi_*`` input
-miss of ``route-a`` is gone.
+in the block itself on the ECO database (``eco-e``, as on ``eco-b``); the
+``axi_*`` input miss of ``route-a`` is gone.
 
 The standard cells of the models are at their corners, but every corner
 reads the SRAMs' one typical view. No port arc passes through an SRAM,

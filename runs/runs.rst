@@ -385,13 +385,31 @@ routing overflow (share of tiles). Area is standard cells and macros.
      - 28,683
    * - ``eco-e``
      - 6d3b8e0
-     - the kit-update ECO's repair on the mended frozen database: -20.2 ps before repair (47 reg-to-reg endpoints), -14.4 ps on its estimate after; route, mend and sign-off not run in this session
-     - -14.4 (estimate)
-     - -26.6
-     - +10.0 ps at FF (estimate)
+     - the kit-update ECO on the mended frozen database: -20.2 ps before repair (47 reg-to-reg endpoints), -14.4 ps on the repair's estimate; the route of every net clean after 8 iterations (78 minutes); its mend (91 cells, 4,376 nets) routed clean at the fourth and last attempt after three stops on DRT-1231
+     - +8.3 (flow's extraction)
+     - 0
+     - -0.6 ps at FF (1 input)
      -
-     - not routed
+     - 0
+     - 28,717
+   * - ``signoff-i``
+     - 0fb1c3c
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone, frozen level on ``mend-a``: SIGNOFF OPEN, 27 passed; open: clocks (85 of 903 port registers); own clock tree check fails (135.5 ps spread)
+     - +12.2
+     - 0
+     - +3.2 ps at FF
      -
+     - 0
+     - 28,683
+   * - ``eco-f``
+     - 0fb1c3c
+     - the same run, ECO level on ``eco-e``: SIGNOFF FAIL, 26 passed; slack and electrical failed only on three pending rows that no longer match a miss (removed since); open: clocks (177 of 903 port registers); own clock tree check fails
+     - +8.3
+     - 0
+     - +2.7 ps at FF
+     -
+     - 0
+     - 28,717
 
 Records
 =======
@@ -417,4 +435,5 @@ Records
 * ``repair-h.rst``: the round's route redone, useful skew on the launch side, and the round back in the chain (with ``repair-i``, ``repair-j`` and ``signoff-g``).
 * ``eco-c.rst``: the kit-update ECO on ``repair-j``, routed, and its sign-off (with ``eco-d``).
 * ``mend-a.rst``: the mend after the repair round's route, at both levels, and the frozen block's sign-off after it (with ``signoff-h``).
-* ``eco-e.rst``: the kit-update ECO's repair on the mended frozen database.
+* ``eco-e.rst``: the kit-update ECO on the mended frozen database: repair, route and mend.
+* ``signoff-i.rst``: the whole ``make signoff`` of both levels from a clean clone (with ``eco-f``).

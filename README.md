@@ -29,32 +29,35 @@ followed by the mend (`eco/mend.sh`, `runs/mend-a.rst`): on the routed
 database's own extraction, the last hold misses get delay cells, slew
 misses a buffer and setup misses the SLVT view of their cells, and only
 the changed nets and their neighbours are routed again. On `repair-j`
-the mend put a delay cell on 8 endpoints (the SRAM write pin that
-`signoff-g` failed by 0.5 ps among them) and one buffer, and routed clean
-in its second attempt (`mend-a`); the flow's extraction then gives no
-failing endpoint, setup +12.2 ps at SS and hold +3.2 ps at FF.
-`make signoff-block SIGNOFF_FLAGS=--record` on that database
-(`signoff-h`) gives SIGNOFF FAIL with 26 checks passed: setup and hold are
-met at every corner in both modes (setup +12.2 ps at SS, hold +3.2 ps at
-FF), and slack failed only on the pending row for hold, under which
-nothing fails now and which is removed since. Routing, DRC, LVS, IR drop
-(2.04%), slew, the bench, coverage, mutants, gate-level runs, equivalence
-and the SDC checks pass. What still misses: 85 of 903 port registers over
-the skew limit at SS (clocks, open under its pending row), and the
-project's own clock check on the spread of the `clk` arrivals (135.5 ps
-against 60 ps). With the hold row gone, the same run gives SIGNOFF OPEN;
-that verdict is read from the run's checks and was not seen in a run of
-its own.
+the mend put a delay cell on 8 endpoints and one buffer, and routed clean
+in its second attempt (`mend-a`).
 
-The kit-update ECO (`make eco-final`) on `repair-j` (`eco-c`, signed as
-`eco-d`, `runs/eco-c.rst`) routed clean with the new route of every net,
-and its routing, DRC and LVS pass for the first time; it fails setup by
-9.3 ps (1 endpoint), hold by 13.0 ps at FF (14 endpoints, AXI inputs whose
-capture clocks the new route made later), 2 slew pins and the port
-register skew (197 of 903). The mend taken by hand on `eco-c` cleared every
-miss on its estimate, but its route stopped on a pin without an access
-point after 51 minutes (`runs/mend-a.rst`), so it has no verdict. The ECO
-is being run again on the mended frozen database; it has no verdict on it.
+`make signoff` from a clean clone of 0fb1c3c, with the build folder linked
+to the build cache so that no stage was rebuilt (`runs/signoff-i.rst`),
+gives:
+
+- frozen block (`signoff-i`): SIGNOFF OPEN, 27 checks passed. Setup and
+  hold are met at every corner in both modes (setup +12.2 ps at SS, hold
+  +3.2 ps at FF); routing, DRC, LVS, IR drop (2.04%), slew, the bench,
+  coverage, mutants, gate-level runs, equivalence and the SDC checks
+  pass. Open: 85 of 903 port registers over the skew limit at SS (clocks,
+  under its pending row). The project's own clock check fails on the
+  spread of the `clk` arrivals (135.5 ps against 60 ps).
+- kit-update ECO (`eco-f`, on `eco-e`): SIGNOFF FAIL, 26 checks passed.
+  Setup (+8.3 ps at SS), hold (+2.7 ps at FF) and slew now pass, so slack
+  and electrical failed only on their three pending rows, under which
+  nothing fails; those rows are removed since. Routing, DRC, LVS, IR drop
+  (2.07%), `[frozen]` and the macro check pass. Open: 177 of 903 port
+  registers over the skew limit at SS. The own clock check fails on the
+  spread (151.4 ps), the insertion (465.1 ps against 460 ps) and the
+  SRAM clock window (105.1 ps before the flip-flops' mean against 100 ps).
+
+The ECO (`make eco-final`, `runs/eco-e.rst`) repaired the frozen
+database on the updated extraction, routed every signal net again, and
+mended 21 hold misses at FF that the new route left with 87 delay cells
+and 4 buffers; that mend's route stopped three times on a pin without an
+access point (DRT-1231) and routed clean at the fourth and last attempt
+the stage allows.
 `eco/kit_update.py` derives the updated kit (132 banned cells: every xp33
 cell and the SLVT flip-flops, latches and clock gates; capacitance +12% on
 M1 to M4 and +8% on M5 to M7 in the layer RC and the extraction rules)
@@ -66,41 +69,43 @@ is what the hand-off views are built from (`make handoff`, read back with
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Stream rate | 8 bytes a cycle | 8.000 | `signoff-h`, 6d3b8e0 |
-| Stream delay | exactly 1,024 cycles | 1,024 on every beat | `signoff-h`, 6d3b8e0 |
-| Decision latency | at most 12 cycles | 12 | `signoff-h`, 6d3b8e0 |
-| Bench runs | all pass | 16 of 16 items | `signoff-h`, 6d3b8e0 |
-| Coverage | 90% of lines and branches | 100% of lines and branches, with two written exclusions | `signoff-h`, 6d3b8e0 |
-| Mutants | 85% of all, 70% in control | 27 of 30 (90%), 19 of 20 (95%) | `signoff-h`, 6d3b8e0 |
+| Stream rate | 8 bytes a cycle | 8.000 | `signoff-i`, 0fb1c3c |
+| Stream delay | exactly 1,024 cycles | 1,024 on every beat | `signoff-i`, 0fb1c3c |
+| Decision latency | at most 12 cycles | 12 | `signoff-i`, 0fb1c3c |
+| Bench runs | all pass | 16 of 16 items | `signoff-i`, 0fb1c3c |
+| Coverage | 90% of lines and branches | 100% of lines and branches, with two written exclusions | `signoff-i`, 0fb1c3c |
+| Mutants | 85% of all, 70% in control | 27 of 30 (90%), 19 of 20 (95%) | `signoff-i`, 0fb1c3c |
 | Setup slack at SS, placed (ideal clocks) | within about 5% of 943 ps, and about 30 ps for the kit update | +24.0 ps, TNS 0 | `route-d` placement, 05f531b |
 | Setup and hold at global route (after repair) | met | setup -41.8 ps, hold +5.5 ps | `route-e`, 990bef1 |
-| Setup at SS, routed (sign-off extraction, 5% OCV) | met | +12.2 ps at SS (func), +204.7 ps (shift); -39.0 ps on `signoff-e` before the repair round | `signoff-h`, 6d3b8e0 |
-| Hold at FF and SS, both modes, routed | met | +3.2 ps at FF in both modes, +13.0 ps at SS (-0.5 ps on `signoff-g`, before the mend) | `signoff-h`, 6d3b8e0 |
-| Routing violations | none | none | `mend-a`; `signoff-h`, 6d3b8e0 |
-| Slew | Liberty's limit of 320 ps | no pin over (1 on `signoff-e`, 14 on `route-d`, 155 on `route-c`) | `signoff-h`, 6d3b8e0 |
-| Port buffers | every port | every port | `signoff-h`, 6d3b8e0 |
-| Port register skew | within 5% of the period of the mean arrival | 85 of 903 over at SS (53 at TT, 49 at FF), worst +63.7 ps | `signoff-h`, 6d3b8e0 |
-| Clock slew at registers, TT | at most 60 ps | no pin over, worst 46.0 ps | `signoff-h`, 6d3b8e0 |
-| Clock insertion and spread (design plan) | `clk` at most 460 ps and 60 ps | 443.4 ps, 135.5 ps | `make clock-tree` on `mend-a` (`signoff-h`) |
-| Static IR drop | at most 3% | 2.04% (estimate: SRAM power from the specification) | `signoff-h`, 6d3b8e0 |
-| Equivalence, synthesized and RTL to routed | every register | every register | `signoff-h`, 6d3b8e0 |
-| DRC, LVS, gate-level bench | pass | pass | `signoff-h`, 6d3b8e0 |
+| Setup at SS, routed (sign-off extraction, 5% OCV) | met | +12.2 ps at SS (func), +204.7 ps (shift); -39.0 ps on `signoff-e` before the repair round | `signoff-i`, 0fb1c3c |
+| Hold at FF and SS, both modes, routed | met | +3.2 ps at FF in both modes, +13.0 ps at SS (-0.5 ps on `signoff-g`, before the mend) | `signoff-i`, 0fb1c3c |
+| Routing violations | none | none | `mend-a`; `signoff-i`, 0fb1c3c |
+| Slew | Liberty's limit of 320 ps | no pin over (1 on `signoff-e`, 14 on `route-d`, 155 on `route-c`) | `signoff-i`, 0fb1c3c |
+| Port buffers | every port | every port | `signoff-i`, 0fb1c3c |
+| Port register skew | within 5% of the period of the mean arrival | 85 of 903 over at SS (53 at TT, 49 at FF), worst +63.7 ps | `signoff-i`, 0fb1c3c |
+| Clock slew at registers, TT | at most 60 ps | no pin over, worst 46.0 ps | `signoff-i`, 0fb1c3c |
+| Clock insertion and spread (design plan) | `clk` at most 460 ps and 60 ps | 443.4 ps, 135.5 ps | `make clock-tree` on `mend-a` (`signoff-i`) |
+| Static IR drop | at most 3% | 2.04% (estimate: SRAM power from the specification) | `signoff-i`, 0fb1c3c |
+| Equivalence, synthesized and RTL to routed | every register | every register | `signoff-i`, 0fb1c3c |
+| DRC, LVS, gate-level bench | pass | pass | `signoff-i`, 0fb1c3c |
 | Utilization at the floorplan | 52% | 52.33% | `route-d` placement, 05f531b |
 | Outline | 2:1, fixed at RTL freeze | core 318.60 x 159.30 um | `route-d`, 05f531b |
-| SLVT share | at most 32% of instances | 3.69% of 89,337 cells | `check_cells.py` on `mend-a` (`signoff-h`) |
+| SLVT share | at most 32% of instances | 3.69% of 89,337 cells | `check_cells.py` on `mend-a` (`signoff-i`) |
 | Banned cells of the kit update | none | none | `check_cells.py` on `mend-a` |
-| Macros | 18, R0, north row, 0.96 um apart in a column | met | `check_floorplan.py` on `mend-a` (`signoff-h`) |
-| Scan shift, four-state reset (own) | every chain, no unknown control output | pass | `signoff-h`, 6d3b8e0 |
+| Macros | 18, R0, north row, 0.96 um apart in a column | met | `check_floorplan.py` on `mend-a` (`signoff-i`) |
+| Scan shift, four-state reset (own) | every chain, no unknown control output | pass | `signoff-i`, 0fb1c3c |
 | Sequence wrap, review row 16 (own) | no hit on the previous pass | pass | `make seq-wrap`, b5b3cd2 |
-| ECO: banned cells | none | none of 89,614 cells (`check_cells.py`) | `eco-c` (`eco-d`), 67bf4c8 |
-| ECO: outline, pins, pin order, logic of the frozen block | kept | kept (`[frozen]` passes) | `eco-d` sign-off, 67bf4c8 |
-| ECO: macro places and orientations | those of the frozen block | kept (`check_macros.py`) | `eco-c` (`eco-d`), 67bf4c8 |
-| ECO: setup at SS, updated extraction | met | -9.3 ps, 1 endpoint (frozen database re-timed: -19.7 ps) | `eco-d` sign-off of `eco-c`, 67bf4c8 |
-| ECO: hold at FF, both modes | met | -13.0 ps at FF, 14 endpoints in mode func; -3.9 ps, 10 in mode shift | `eco-d`, 67bf4c8 |
-| ECO: slew | 320 ps | 2 pins over, 352.1 ps | `eco-d`, 67bf4c8 |
-| ECO: routing, DRC and the GDS against the database | pass | pass | `eco-d`, 67bf4c8 |
-| ECO: static IR drop | at most 3% | 2.06% on VDD, 1.92% on VSS (estimate: SRAM power from the specification) | `eco-d`, 67bf4c8 |
-| ECO: SLVT share | at most 32% | 3.78% | `eco-c` (`eco-d`), 67bf4c8 |
+| ECO: banned cells | none | none of 89,679 cells (`check_cells.py`) | `eco-e` (`eco-f`), 0fb1c3c |
+| ECO: outline, pins, pin order, logic of the frozen block | kept | kept (`[frozen]` passes) | `eco-f`, 0fb1c3c |
+| ECO: macro places and orientations | those of the frozen block | kept (`check_macros.py`) | `eco-e` (`eco-f`), 0fb1c3c |
+| ECO: setup at SS, updated extraction | met | +8.3 ps (func), +161.4 ps (shift); frozen database re-timed: -20.2 ps | `eco-f`, 0fb1c3c |
+| ECO: hold at FF and SS, both modes | met | +2.7 ps at FF, +14.6 ps at SS | `eco-f`, 0fb1c3c |
+| ECO: slew | 320 ps | no pin over (2 on `eco-d`) | `eco-f`, 0fb1c3c |
+| ECO: port register skew | within 47.2 ps of the mean | 177 of 903 over at SS (126 at TT, 74 at FF), worst +74.6 ps | `eco-f`, 0fb1c3c |
+| ECO: clock insertion and spread (design plan) | 460 ps, 60 ps, SRAMs at most 100 ps early | 465.1 ps, 151.4 ps, 105.1 ps | `make clock-tree` on `eco-e` (`eco-f`) |
+| ECO: routing, DRC, LVS | pass | pass | `eco-f`, 0fb1c3c |
+| ECO: static IR drop | at most 3% | 2.07% (estimate: SRAM power from the specification) | `eco-f`, 0fb1c3c |
+| ECO: SLVT share | at most 32% | 3.77% of 89,679 cells | `eco-e` (`eco-f`), 0fb1c3c |
 
 Slack figures on paths through the SRAMs rest on their typical-only timing
 views, with a 10% derate, and are estimates.
@@ -140,16 +145,12 @@ dropped patches), and the run was stopped in the ECO's route once that
 cause was found, so the ECO level has no verdict from it. The release bars
 were not run again.
 
-The frozen block's final database is now the repair round `repair-j`
-(1e2a85a) with its mend (`mend-a`). `make signoff-block
-SIGNOFF_FLAGS=--record` on it (`signoff-h`, `runs/mend-a.rst`) gave
-SIGNOFF FAIL with 26 passed, where slack failed only on the pending row
-for hold, which no longer misses and is removed since; that run was made
-in the working build folder, not from a clean clone. The ECO level was
-signed off on `repair-j` before the mend (`eco-d`: SIGNOFF FAIL, 23
-passed) and has no verdict on the mended database. The release bars were
-not run on either; release 1.0 stays `route-d` and `eco-b` until both
-levels have been run from one clean checkout.
+The whole `make signoff` of both levels has since been run from a clean
+clone of 0fb1c3c on the current databases (`signoff-i` and `eco-f`,
+`runs/signoff-i.rst`): SIGNOFF OPEN for the frozen block and SIGNOFF FAIL
+for the ECO, whose slack and electrical checks failed only on three
+pending rows under which nothing fails any more. The release bars were
+not run at that commit.
 
 ## RTL freeze
 
@@ -237,7 +238,7 @@ The block is flat, so there is no flat timing script across levels.
 
 - The clock tree spreads the `clk` arrivals over 135.5 ps (plan: 60 ps,
   `mend-a`), and 85 of 903 port registers sit over 47.2 ps from the mean
-  at SS (`signoff-h`): the late ones hang on east leaves whose parents arrive late. The tree stage
+  at SS (`signoff-i`): the late ones hang on east leaves whose parents arrive late. The tree stage
   moves port registers to leaves near the mean within 40 um (51 moved);
   the trial `cts-h` (`runs/cts-h.rst`), which feeds late parents from
   higher up, took the count on the estimate from 68 to 24 and widened the
@@ -252,16 +253,15 @@ The block is flat, so there is no flat timing script across levels.
   and 8 for the route; `make` runs both with 8.
 - The mend routes the changed nets and the nets on cells within 1.08 um
   of them, and runs again when the router stops on a pin without an
-  access point (DRT-1231). On the frozen block (9 cells) it routed clean
-  at the second attempt; at the ECO level (126 cells, 5,729 nets) the
-  first attempt stopped after 51 minutes in the router's third iteration,
-  on a net it had not freed (`runs/mend-a.rst`). A mend of that size has
-  no routed result yet.
-- The kit-update ECO on `repair-j` (`eco-d`) misses setup by 9.3 ps,
-  hold by 13.0 ps at FF, 2 slew pins, the port register skew (197 of 903)
-  and the clock spread (156.4 ps); the mend cleared the timing misses on
-  its estimate but has no route at that size. The ECO on the mended frozen
-  database has no verdict.
+  access point (DRT-1231), destroying that pin's net too, up to four
+  attempts. On the frozen block (9 cells) it routed clean at the second
+  attempt; at the ECO level (91 cells, 4,376 nets, `eco-e`) it needed all
+  four, each stop on a flip-flop pin in the router's first or third
+  iteration, and took 2 hours 54 minutes. A fifth such pin would stop
+  `make`; the stage does not find such pins before the route.
+- The kit-update ECO (`eco-f`) misses only the port register skew (177 of
+  903) and the own clock check (spread 151.4 ps, insertion 465.1 ps, the
+  SRAM clocks 105.1 ps early); both follow the frozen block's tree.
 - `report_path_classes` (`eco/eco_procs.tcl`) gives a class with no
   failing endpoint the slack of the first path group's worst path, not the
   class's own, and `mend_hold_endpoints` prints its "worst hold at FF" the
@@ -270,9 +270,8 @@ The block is flat, so there is no flat timing script across levels.
   the worst of a class that fails, are read in the records. The fix
   changes the round's input hash, so it waits for the next run of the
   round, as do the near-copies below.
-- `signoff-h` ran in the working build folder. A whole `make signoff` of
-  both levels from one clean checkout, and the release bars, have not been
-  run on the current databases.
+- The release bars (`signoff run --release`) have not been run on the
+  current databases.
 - `eco/eco.tcl` locks, legalizes and frees changed nets inline where
   `eco/mend_procs.tcl` has procedures for it (`legalize_changed`,
   `free_changed_nets`), and `eco/route.tcl` checks its route as
