@@ -230,9 +230,10 @@ second strap of each net (every 21.6 um, VSS from 6.16 um and VDD from
 (pad centres at *y* = 41.99 and 121.64 um), that is 30 pads for each net.
 The top must place its bumps at least as densely.
 
-The drop of run ``signoff-c`` (``runs/signoff-c.rst``) is 2.02% on ``VDD``
-(14.1 mV) and 1.92% on ``VSS`` (13.4 mV), worst at ``u_open_m3`` in the
-north-east corner. The block alone uses about two thirds of the 3% budget,
+The drop of the ECO database in run ``eco-g`` (``runs/signoff-j.rst``) is
+2.07% on ``VDD`` (14.5 mV) and 1.92% on ``VSS`` (13.4 mV), worst at
+``u_open_m3`` in the north-east corner (2.02% and 1.92% on the earlier
+frozen database of ``signoff-c``). The block alone uses about two thirds of the 3% budget,
 which covers the block and the top together, so the top's grid and bumps
 may drop about 1% more. The figure is an estimate, because the SRAM power
 is the specification's estimate of 4 mW for each 256x64 and 7 mW for each
@@ -386,8 +387,9 @@ The chain order for pattern generation is the table
 ``func``, so they hold no arcs on the scan ports. Shift timing at the top
 reads the netlist, the SPEF and ``creede_dsc_shift.sdc``. Every
 ``scan_in`` port has an input buffer, and hold from the scan inputs is met
-in mode ``shift`` at SS and FF (run ``eco-b``); the ten hold misses of up
-to 3.7 ps at FF in that run start at registers inside the block.
+in mode ``shift`` at SS and FF: in run ``eco-g`` every shift path meets
+hold, +2.7 ps at FF and +14.6 ps at SS at the worst (``eco-b`` had ten
+misses of up to 3.7 ps at FF, from registers inside the block).
 
 Port budgets
 ============

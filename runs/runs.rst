@@ -410,6 +410,24 @@ routing overflow (share of tiles). Area is standard cells and macros.
      -
      - 0
      - 28,717
+   * - ``signoff-j``
+     - 7a5c427
+     - ``make signoff`` from a clean clone, frozen level on ``mend-a``: SIGNOFF OPEN, 28 passed; open: clocks (85 of 903 port registers); own clock tree check fails
+     - +12.2
+     - 0
+     - +3.2 ps at FF
+     -
+     - 0
+     - 28,683
+   * - ``eco-g``
+     - 7a5c427
+     - the same run, ECO level on ``eco-e``: SIGNOFF OPEN, 29 passed; open: clocks (177 of 903 port registers); own clock tree check fails
+     - +8.3
+     - 0
+     - +2.7 ps at FF
+     -
+     - 0
+     - 28,717
 
 Records
 =======
@@ -437,3 +455,4 @@ Records
 * ``mend-a.rst``: the mend after the repair round's route, at both levels, and the frozen block's sign-off after it (with ``signoff-h``).
 * ``eco-e.rst``: the kit-update ECO on the mended frozen database: repair, route and mend.
 * ``signoff-i.rst``: the whole ``make signoff`` of both levels from a clean clone (with ``eco-f``).
+* ``signoff-j.rst``: the same from a clean clone of 7a5c427, the release commit (with ``eco-g``).

@@ -32,25 +32,26 @@ the changed nets and their neighbours are routed again. On `repair-j`
 the mend put a delay cell on 8 endpoints and one buffer, and routed clean
 in its second attempt (`mend-a`).
 
-`make signoff` from a clean clone of 0fb1c3c, with the build folder linked
-to the build cache so that no stage was rebuilt (`runs/signoff-i.rst`),
-gives:
+`make signoff` from a clean clone of 7a5c427, with the build folder linked
+to the build cache so that no stage was rebuilt (`runs/signoff-j.rst`),
+gives SIGNOFF OPEN at both levels:
 
-- frozen block (`signoff-i`): SIGNOFF OPEN, 27 checks passed. Setup and
+- frozen block (`signoff-j`): SIGNOFF OPEN, 28 checks passed. Setup and
   hold are met at every corner in both modes (setup +12.2 ps at SS, hold
   +3.2 ps at FF); routing, DRC, LVS, IR drop (2.04%), slew, the bench,
-  coverage, mutants, gate-level runs, equivalence and the SDC checks
-  pass. Open: 85 of 903 port registers over the skew limit at SS (clocks,
-  under its pending row). The project's own clock check fails on the
-  spread of the `clk` arrivals (135.5 ps against 60 ps).
-- kit-update ECO (`eco-f`, on `eco-e`): SIGNOFF FAIL, 26 checks passed.
-  Setup (+8.3 ps at SS), hold (+2.7 ps at FF) and slew now pass, so slack
-  and electrical failed only on their three pending rows, under which
-  nothing fails; those rows are removed since. Routing, DRC, LVS, IR drop
-  (2.07%), `[frozen]` and the macro check pass. Open: 177 of 903 port
-  registers over the skew limit at SS. The own clock check fails on the
-  spread (151.4 ps), the insertion (465.1 ps against 460 ps) and the
-  SRAM clock window (105.1 ps before the flip-flops' mean against 100 ps).
+  coverage, mutants, gate-level runs, equivalence, the SDC checks and the
+  record pass. Open: 85 of 903 port registers over the skew limit at SS
+  (clocks, under its pending row). The project's own clock check fails on
+  the spread of the `clk` arrivals (135.5 ps against 60 ps).
+- kit-update ECO (`eco-g`, on `eco-e`): SIGNOFF OPEN, 29 checks passed.
+  Setup +8.3 ps at SS, hold +2.7 ps at FF, no slew pin over; routing,
+  DRC, LVS, IR drop (2.07%), `[frozen]` and the macro check pass. Open:
+  177 of 903 port registers over the skew limit at SS. The own clock
+  check fails on the spread (151.4 ps), the insertion (465.1 ps against
+  460 ps) and the SRAM clock window (105.1 ps before the flip-flops' mean
+  against 100 ps). The run from a clean clone of 0fb1c3c (`eco-g`) had
+  failed only on three pending rows under which nothing failed; they are
+  removed.
 
 The ECO (`make eco-final`, `runs/eco-e.rst`) repaired the frozen
 database on the updated extraction, routed every signal net again, and
@@ -69,88 +70,75 @@ is what the hand-off views are built from (`make handoff`, read back with
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Stream rate | 8 bytes a cycle | 8.000 | `signoff-i`, 0fb1c3c |
-| Stream delay | exactly 1,024 cycles | 1,024 on every beat | `signoff-i`, 0fb1c3c |
-| Decision latency | at most 12 cycles | 12 | `signoff-i`, 0fb1c3c |
-| Bench runs | all pass | 16 of 16 items | `signoff-i`, 0fb1c3c |
-| Coverage | 90% of lines and branches | 100% of lines and branches, with two written exclusions | `signoff-i`, 0fb1c3c |
-| Mutants | 85% of all, 70% in control | 27 of 30 (90%), 19 of 20 (95%) | `signoff-i`, 0fb1c3c |
+| Stream rate | 8 bytes a cycle | 8.000 | `signoff-j`, 7a5c427 |
+| Stream delay | exactly 1,024 cycles | 1,024 on every beat | `signoff-j`, 7a5c427 |
+| Decision latency | at most 12 cycles | 12 | `signoff-j`, 7a5c427 |
+| Bench runs | all pass | 16 of 16 items | `signoff-j`, 7a5c427 |
+| Coverage | 90% of lines and branches | 100% of lines and branches, with two written exclusions | `signoff-j`, 7a5c427 |
+| Mutants | 85% of all, 70% in control | 27 of 30 (90%), 19 of 20 (95%) | `signoff-j`, 7a5c427 |
 | Setup slack at SS, placed (ideal clocks) | within about 5% of 943 ps, and about 30 ps for the kit update | +24.0 ps, TNS 0 | `route-d` placement, 05f531b |
 | Setup and hold at global route (after repair) | met | setup -41.8 ps, hold +5.5 ps | `route-e`, 990bef1 |
-| Setup at SS, routed (sign-off extraction, 5% OCV) | met | +12.2 ps at SS (func), +204.7 ps (shift); -39.0 ps on `signoff-e` before the repair round | `signoff-i`, 0fb1c3c |
-| Hold at FF and SS, both modes, routed | met | +3.2 ps at FF in both modes, +13.0 ps at SS (-0.5 ps on `signoff-g`, before the mend) | `signoff-i`, 0fb1c3c |
-| Routing violations | none | none | `mend-a`; `signoff-i`, 0fb1c3c |
-| Slew | Liberty's limit of 320 ps | no pin over (1 on `signoff-e`, 14 on `route-d`, 155 on `route-c`) | `signoff-i`, 0fb1c3c |
-| Port buffers | every port | every port | `signoff-i`, 0fb1c3c |
-| Port register skew | within 5% of the period of the mean arrival | 85 of 903 over at SS (53 at TT, 49 at FF), worst +63.7 ps | `signoff-i`, 0fb1c3c |
-| Clock slew at registers, TT | at most 60 ps | no pin over, worst 46.0 ps | `signoff-i`, 0fb1c3c |
-| Clock insertion and spread (design plan) | `clk` at most 460 ps and 60 ps | 443.4 ps, 135.5 ps | `make clock-tree` on `mend-a` (`signoff-i`) |
-| Static IR drop | at most 3% | 2.04% (estimate: SRAM power from the specification) | `signoff-i`, 0fb1c3c |
-| Equivalence, synthesized and RTL to routed | every register | every register | `signoff-i`, 0fb1c3c |
-| DRC, LVS, gate-level bench | pass | pass | `signoff-i`, 0fb1c3c |
+| Setup at SS, routed (sign-off extraction, 5% OCV) | met | +12.2 ps at SS (func), +204.7 ps (shift); -39.0 ps on `signoff-e` before the repair round | `signoff-j`, 7a5c427 |
+| Hold at FF and SS, both modes, routed | met | +3.2 ps at FF in both modes, +13.0 ps at SS (-0.5 ps on `signoff-g`, before the mend) | `signoff-j`, 7a5c427 |
+| Routing violations | none | none | `mend-a`; `signoff-j`, 7a5c427 |
+| Slew | Liberty's limit of 320 ps | no pin over (1 on `signoff-e`, 14 on `route-d`, 155 on `route-c`) | `signoff-j`, 7a5c427 |
+| Port buffers | every port | every port | `signoff-j`, 7a5c427 |
+| Port register skew | within 5% of the period of the mean arrival | 85 of 903 over at SS (53 at TT, 49 at FF), worst +63.7 ps | `signoff-j`, 7a5c427 |
+| Clock slew at registers, TT | at most 60 ps | no pin over, worst 46.0 ps | `signoff-j`, 7a5c427 |
+| Clock insertion and spread (design plan) | `clk` at most 460 ps and 60 ps | 443.4 ps, 135.5 ps | `make clock-tree` on `mend-a` (`signoff-j`) |
+| Static IR drop | at most 3% | 2.04% (estimate: SRAM power from the specification) | `signoff-j`, 7a5c427 |
+| Equivalence, synthesized and RTL to routed | every register | every register | `signoff-j`, 7a5c427 |
+| DRC, LVS, gate-level bench | pass | pass | `signoff-j`, 7a5c427 |
 | Utilization at the floorplan | 52% | 52.33% | `route-d` placement, 05f531b |
 | Outline | 2:1, fixed at RTL freeze | core 318.60 x 159.30 um | `route-d`, 05f531b |
-| SLVT share | at most 32% of instances | 3.69% of 89,337 cells | `check_cells.py` on `mend-a` (`signoff-i`) |
+| SLVT share | at most 32% of instances | 3.69% of 89,337 cells | `check_cells.py` on `mend-a` (`signoff-j`) |
 | Banned cells of the kit update | none | none | `check_cells.py` on `mend-a` |
-| Macros | 18, R0, north row, 0.96 um apart in a column | met | `check_floorplan.py` on `mend-a` (`signoff-i`) |
-| Scan shift, four-state reset (own) | every chain, no unknown control output | pass | `signoff-i`, 0fb1c3c |
+| Macros | 18, R0, north row, 0.96 um apart in a column | met | `check_floorplan.py` on `mend-a` (`signoff-j`) |
+| Scan shift, four-state reset (own) | every chain, no unknown control output | pass | `signoff-j`, 7a5c427 |
 | Sequence wrap, review row 16 (own) | no hit on the previous pass | pass | `make seq-wrap`, b5b3cd2 |
-| ECO: banned cells | none | none of 89,679 cells (`check_cells.py`) | `eco-e` (`eco-f`), 0fb1c3c |
-| ECO: outline, pins, pin order, logic of the frozen block | kept | kept (`[frozen]` passes) | `eco-f`, 0fb1c3c |
-| ECO: macro places and orientations | those of the frozen block | kept (`check_macros.py`) | `eco-e` (`eco-f`), 0fb1c3c |
-| ECO: setup at SS, updated extraction | met | +8.3 ps (func), +161.4 ps (shift); frozen database re-timed: -20.2 ps | `eco-f`, 0fb1c3c |
-| ECO: hold at FF and SS, both modes | met | +2.7 ps at FF, +14.6 ps at SS | `eco-f`, 0fb1c3c |
-| ECO: slew | 320 ps | no pin over (2 on `eco-d`) | `eco-f`, 0fb1c3c |
-| ECO: port register skew | within 47.2 ps of the mean | 177 of 903 over at SS (126 at TT, 74 at FF), worst +74.6 ps | `eco-f`, 0fb1c3c |
-| ECO: clock insertion and spread (design plan) | 460 ps, 60 ps, SRAMs at most 100 ps early | 465.1 ps, 151.4 ps, 105.1 ps | `make clock-tree` on `eco-e` (`eco-f`) |
-| ECO: routing, DRC, LVS | pass | pass | `eco-f`, 0fb1c3c |
-| ECO: static IR drop | at most 3% | 2.07% (estimate: SRAM power from the specification) | `eco-f`, 0fb1c3c |
-| ECO: SLVT share | at most 32% | 3.77% of 89,679 cells | `eco-e` (`eco-f`), 0fb1c3c |
+| ECO: banned cells | none | none of 89,679 cells (`check_cells.py`) | `eco-e` (`eco-g`), 0fb1c3c |
+| ECO: outline, pins, pin order, logic of the frozen block | kept | kept (`[frozen]` passes) | `eco-g`, 7a5c427 |
+| ECO: macro places and orientations | those of the frozen block | kept (`check_macros.py`) | `eco-e` (`eco-g`), 0fb1c3c |
+| ECO: setup at SS, updated extraction | met | +8.3 ps (func), +161.4 ps (shift); frozen database re-timed: -20.2 ps | `eco-g`, 7a5c427 |
+| ECO: hold at FF and SS, both modes | met | +2.7 ps at FF, +14.6 ps at SS | `eco-g`, 7a5c427 |
+| ECO: slew | 320 ps | no pin over (2 on `eco-d`) | `eco-g`, 7a5c427 |
+| ECO: port register skew | within 47.2 ps of the mean | 177 of 903 over at SS (126 at TT, 74 at FF), worst +74.6 ps | `eco-g`, 7a5c427 |
+| ECO: clock insertion and spread (design plan) | 460 ps, 60 ps, SRAMs at most 100 ps early | 465.1 ps, 151.4 ps, 105.1 ps | `make clock-tree` on `eco-e` (`eco-g`) |
+| ECO: routing, DRC, LVS | pass | pass | `eco-g`, 7a5c427 |
+| ECO: static IR drop | at most 3% | 2.07% (estimate: SRAM power from the specification) | `eco-g`, 7a5c427 |
+| ECO: SLVT share | at most 32% | 3.77% of 89,679 cells | `eco-e` (`eco-g`), 0fb1c3c |
 
 Slack figures on paths through the SRAMs rest on their typical-only timing
 views, with a 10% derate, and are estimates.
 
 ## Release 1.0
 
-Release 1.0 goes out from the best routed databases there are, and is not
-signed off: the frozen block of `route-d` and its kit-update ECO `eco-b`,
-with each miss in `signoff/pending` with its best figure and cause. The
-hand-off views for the top level come from the ECO database (`make
-handoff`; `doc/integration.rst`).
+Release 1.0 is commit 7a5c427 with the databases that `make` builds from
+it: the frozen block `creede_dsc` of `mend-a` (the repair round
+`repair-j` on `route-e` with its mend) and its kit-update ECO
+`creede_dsc_eco` of `eco-e`. It is not signed off: at both levels the
+port register skew is open under its pending row in `signoff/pending`,
+with its best figure and cause, and the project's own clock tree check
+fails. The hand-off views for the top level come from the ECO database
+(`make handoff`, read back by `make handoff-check`; `doc/integration.rst`).
 
-| Level | Database | `make signoff` verdict | `signoff run --release` |
+| Level | Database | `make signoff` from a clean clone of 7a5c427 | `signoff run --release` at 7a5c427 |
 |---|---|---|---|
-| frozen block `creede_dsc` | `route-d` | SIGNOFF FAIL, 22 passed (`signoff-d`) | SIGNOFF FAIL, 26 passed; failed: slack, clocks, electrical (`runs/release-1.0/frozen_release.txt`) |
-| kit-update ECO `creede_dsc_eco` | `eco-b` | SIGNOFF FAIL, 23 passed (`eco-b`) | SIGNOFF FAIL, 23 passed; failed: routing, drc, lvs, slack, clocks, electrical, record (`runs/release-1.0/eco_release.txt`) |
+| frozen block `creede_dsc` | `mend-a` | SIGNOFF OPEN, 28 passed; open: clocks; own clock tree check FAIL (`signoff-j`) | running when this was written |
+| kit-update ECO `creede_dsc_eco` | `eco-e` | SIGNOFF OPEN, 29 passed; open: clocks; own clock tree check FAIL (`eco-g`) | running when this was written |
 
-Both levels were built from one empty build folder (this machine had none
-from earlier), through the committed `make` targets, with two exceptions
-that `runs/eco-b.rst` gives: the ECO's splice step was run by hand on its
-route, and its verdicts one by one. The runs used the scripts of e68641c (the frozen
-flow's scripts unchanged since 30c24b4); the commits after it change
-records and documents only. A whole `make signoff` from a clean checkout
-of the release commit was not run in this session. The frozen block's
-release run was killed for memory while the ECO's ran beside it, and was
-run again alone; with `runs/signoff.csv` recorded again, its routing,
-equivalence, RTL and record checks pass.
+The run rebuilt no stage: the clone's build folder was linked to the
+build cache, and every stage's inputs had the same content as those of
+the cached databases, so `make` took them as its own. How each database
+was made is in its run record; the frozen repair step of `repair-j` ran
+with 4 threads where `make` uses 8 (see Open), and the ECO's repair,
+route, mend and final views ran through `make` at the scripts that
+7a5c427 holds (`runs/eco-e.rst`). The commits after 7a5c427 change records and documents only.
+The ECO needed no RTL or test patch.
 
-Since release 1.0 the frozen block has been rebuilt as `route-e` (990bef1,
-with the tree stage's port register step) and run through `make
-signoff-block` from a clean checkout of c826b94 (`signoff-e`: SIGNOFF
-OPEN, 25 passed). The whole `make signoff` of both levels from one clean
-checkout has since been run once, from a clean clone of 102d2fd
-(`signoff-f`), with the repair round's database in the chain: the frozen
-level gave SIGNOFF FAIL with 22 passed (routing, DRC and LVS failed on the
-dropped patches), and the run was stopped in the ECO's route once that
-cause was found, so the ECO level has no verdict from it. The release bars
-were not run again.
-
-The whole `make signoff` of both levels has since been run from a clean
-clone of 0fb1c3c on the current databases (`signoff-i` and `eco-f`,
-`runs/signoff-i.rst`): SIGNOFF OPEN for the frozen block and SIGNOFF FAIL
-for the ECO, whose slack and electrical checks failed only on three
-pending rows under which nothing fails any more. The release bars were
-not run at that commit.
+The earlier release 1.0 named `route-d` and `eco-b` (SIGNOFF FAIL at
+both levels, `signoff-d` and `eco-b`); its release-bar records stay in
+`runs/release-1.0/`.
 
 ## RTL freeze
 
@@ -238,7 +226,7 @@ The block is flat, so there is no flat timing script across levels.
 
 - The clock tree spreads the `clk` arrivals over 135.5 ps (plan: 60 ps,
   `mend-a`), and 85 of 903 port registers sit over 47.2 ps from the mean
-  at SS (`signoff-i`): the late ones hang on east leaves whose parents arrive late. The tree stage
+  at SS (`signoff-j`): the late ones hang on east leaves whose parents arrive late. The tree stage
   moves port registers to leaves near the mean within 40 um (51 moved);
   the trial `cts-h` (`runs/cts-h.rst`), which feeds late parents from
   higher up, took the count on the estimate from 68 to 24 and widened the
@@ -259,7 +247,7 @@ The block is flat, so there is no flat timing script across levels.
   four, each stop on a flip-flop pin in the router's first or third
   iteration, and took 2 hours 54 minutes. A fifth such pin would stop
   `make`; the stage does not find such pins before the route.
-- The kit-update ECO (`eco-f`) misses only the port register skew (177 of
+- The kit-update ECO (`eco-g`) misses only the port register skew (177 of
   903) and the own clock check (spread 151.4 ps, insertion 465.1 ps, the
   SRAM clocks 105.1 ps early); both follow the frozen block's tree.
 - `report_path_classes` (`eco/eco_procs.tcl`) gives a class with no
@@ -270,8 +258,6 @@ The block is flat, so there is no flat timing script across levels.
   the worst of a class that fails, are read in the records. The fix
   changes the round's input hash, so it waits for the next run of the
   round, as do the near-copies below.
-- The release bars (`signoff run --release`) have not been run on the
-  current databases.
 - `eco/eco.tcl` locks, legalizes and frees changed nets inline where
   `eco/mend_procs.tcl` has procedures for it (`legalize_changed`,
   `free_changed_nets`), and `eco/route.tcl` checks its route as
