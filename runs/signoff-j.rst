@@ -31,3 +31,14 @@ Verdicts (``runs/signoff-j/frozen_summary.txt``,
 
 Neither level is signed off. Both are SIGNOFF OPEN for the first time in
 one run from one clean checkout.
+
+Release bars
+============
+
+``signoff run signoff/creede_dsc.toml --release --out
+build/signoff/release-frozen`` in the same clone, after ``make signoff``
+(``runs/signoff-j/frozen_release.txt``): SIGNOFF FAIL, 28 checks passed;
+failed: clocks, the port register skew that the normal run holds open
+under its pending row. Under the release bars an open item fails, so this
+is the expected verdict for a block with a pending row. The ECO level's
+release run was started after it.
