@@ -40,5 +40,9 @@ build/signoff/release-frozen`` in the same clone, after ``make signoff``
 (``runs/signoff-j/frozen_release.txt``): SIGNOFF FAIL, 28 checks passed;
 failed: clocks, the port register skew that the normal run holds open
 under its pending row. Under the release bars an open item fails, so this
-is the expected verdict for a block with a pending row. The ECO level's
-release run was started after it.
+is the expected verdict for a block with a pending row.
+
+``signoff run signoff/creede_dsc_eco.toml --release --out
+build/signoff/release-eco`` after it (``runs/signoff-j/eco_release.txt``):
+SIGNOFF FAIL, 29 checks passed; failed: clocks, the ECO's port register
+skew under its pending row.

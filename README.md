@@ -125,7 +125,7 @@ fails. The hand-off views for the top level come from the ECO database
 | Level | Database | `make signoff` from a clean clone of 7a5c427 | `signoff run --release` at 7a5c427 |
 |---|---|---|---|
 | frozen block `creede_dsc` | `mend-a` | SIGNOFF OPEN, 28 passed; open: clocks; own clock tree check FAIL (`signoff-j`) | SIGNOFF FAIL, 28 passed; failed: clocks (`runs/signoff-j/frozen_release.txt`) |
-| kit-update ECO `creede_dsc_eco` | `eco-e` | SIGNOFF OPEN, 29 passed; open: clocks; own clock tree check FAIL (`eco-g`) | running when this was written |
+| kit-update ECO `creede_dsc_eco` | `eco-e` | SIGNOFF OPEN, 29 passed; open: clocks; own clock tree check FAIL (`eco-g`) | SIGNOFF FAIL, 29 passed; failed: clocks (`runs/signoff-j/eco_release.txt`) |
 
 The run rebuilt no stage: the clone's build folder was linked to the
 build cache, and every stage's inputs had the same content as those of
