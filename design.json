@@ -43,7 +43,7 @@
       "+test=parks",
       "+test=registers",
       "+test=vectors+ff_zeros",
-      "+test=refill_order",
+      "+test=refill_order+retire_peers",
       "+test=min_chunks"
     ]
   },

@@ -185,7 +185,7 @@ Faults
        verified against it, and taking the slot for a new refill clears
        the state.
      - ``seq_wrap`` (a testbench deposit starts the peer's segment counter
-       just below 2^20), ``history_messages.m``
+       just below 2^20), ``retire_peers``, ``history_messages.m``
    * - 17
      - A repeated chunk whose age passes 1,015 cycles before its decision
        hits a closed segment and is parked. The egress drops the late

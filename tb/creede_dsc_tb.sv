@@ -15,9 +15,9 @@ module creede_dsc_tb;
   localparam int HISTORY_SIZE = 4096;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
-  localparam string RUN_NAMES [15] = '{"workload", "reset_resend", "axi_reset", "two_peers", "cutoff", "config", "ready",
+  localparam string RUN_NAMES [16] = '{"workload", "reset_resend", "axi_reset", "two_peers", "cutoff", "config", "ready",
                                         "idle_peer", "ff_zeros", "parks", "registers", "vectors", "refill_order",
-                                        "seq_wrap", "min_chunks"};
+                                        "seq_wrap", "min_chunks", "retire_peers"};
 
   localparam int KIND_ANY = 0;
   localparam int KIND_LITERAL = 1;
@@ -3305,6 +3305,86 @@ module creede_dsc_tb;
     $display("refill_order: %0d spill writes served ahead of the held refill", writes_before_reads);
   endtask
 
+  // a close retires only its own peer's slots, so with W = 4 segments 0 and 1 of peers 0 to 7 stay resident in all
+  // sixteen slots while peer 8 closes segments 3 and 4, which move its window past ring positions 0 and 1
+  task automatic test_retire_peers();
+    block_queue_t kept [8];
+    block_queue_t closing;
+    int first_hit [16];
+    int second_hit [16];
+    watchdog_limit = edge_count + 24000;
+    background_reads = 1'b1;
+    wait_cycles(SWEEP_WAIT);
+    configure_window(2);
+
+    // peer 8 closes segments 0 to 2 and stops one insert short of closing segment 3
+    closing = fresh_chunks(320, 64, 64);
+    for (int segment = 0; segment < 4; segment++) begin
+      for (int chunk = 64 * segment; chunk < 64 * segment + 64 && chunk < 255; chunk++)
+        build_new(closing[chunk].bytes);
+      flush_all(8);
+      stimulus_idle(40);
+    end
+
+    // peers 0 to 7 close segments 0 and 1, built round robin so that no insert meets a spill
+    for (int peer = 0; peer < 8; peer++)
+      kept[peer] = fresh_chunks(128, 64, 64);
+    for (int segment = 0; segment < 2; segment++)
+      for (int peer = 0; peer < 8; peer++) begin
+        for (int chunk = 64 * segment; chunk < 64 * segment + 64; chunk++)
+          build_new(kept[peer][chunk].bytes);
+        flush_all(peer);
+        throttle();
+      end
+    separator(15);
+    stimulus_idle(100);
+    wait_stimulus_done();
+    wait_axi_quiet(3000);
+
+    // one hit at a time, each refill landing before the next decision, until the sixteen slots are taken
+    for (int segment = 0; segment < 16; segment++) begin
+      int peer;
+      int first;
+      peer = segment % 8;
+      first = 64 * (segment / 8);
+      first_hit[segment] = kept_chunk(kept[peer], first + 8, first + 40);
+      second_hit[segment] = kept_chunk(kept[peer], first_hit[segment] + 1, first + 63);
+      build_reference(kept[peer][first_hit[segment]].bytes);
+      flush_all(peer);
+      separator(15);
+      stimulus_idle(120);
+    end
+    wait_stimulus_done();
+    wait_axi_quiet(3000);
+
+    // peer 8 closes segments 3 and 4
+    build_new(closing[255].bytes);
+    flush_all(8);
+    stimulus_idle(40);
+    for (int chunk = 256; chunk < 320; chunk++)
+      build_new(closing[chunk].bytes);
+    flush_all(8);
+    separator(15);
+    stimulus_idle(40);
+    wait_stimulus_done();
+
+    // hits on all sixteen segments verify against their slots and read nothing from the fabric
+    refill_forbidden = 1'b1;
+    for (int segment = 0; segment < 16; segment++) begin
+      build_reference(kept[segment % 8][second_hit[segment]].bytes);
+      flush_all(segment % 8);
+    end
+    separator(15);
+    wait_drained();
+    refill_forbidden = 1'b0;
+    wait_axi_quiet(3000);
+
+    // sixteen chunks parked and sixteen refills in all, after 21 spills
+    take_snapshot();
+    expect_counters(count_new + count_reference + count_literal_fingerprinted, count_new, count_reference,
+                    count_literal_fingerprinted, 16, 21, 16, 0);
+  endtask
+
   // sequence deposit, made by an enclosing bench, since this one never reaches inside the design
   event      deposit_request;
   int        deposit_peer = 0;
@@ -3597,6 +3677,7 @@ module creede_dsc_tb;
         "refill_order": test_refill_order();
         "seq_wrap": test_seq_wrap();
         "min_chunks": test_min_chunks();
+        "retire_peers": test_retire_peers();
       endcase
       run_chosen = -1;
     end
