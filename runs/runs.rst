@@ -428,6 +428,24 @@ routing overflow (share of tiles). Area is standard cells and macros.
      -
      - 0
      - 28,717
+   * - ``mend-b``
+     - 2531b2c, trial scripts in ``runs/mend-b``
+     - the mend on ``repair-j``'s routed database with port register leaves fed from above their parent; routed at the fourth attempt, final views; not kept
+     - +10.2
+     - 0
+     - -65.8 ps at FF (171 endpoints)
+     -
+     - 0
+     - 28,690
+   * - ``mutants-a``
+     - 7781766
+     - ``signoff run --only bench,mutants``: bench 16 of 16 items, mutants 28 of 30 and 19 of 20 in control
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 =======
@@ -456,3 +474,5 @@ Records
 * ``eco-e.rst``: the kit-update ECO on the mended frozen database: repair, route and mend.
 * ``signoff-i.rst``: the whole ``make signoff`` of both levels from a clean clone (with ``eco-f``).
 * ``signoff-j.rst``: the same from a clean clone of 7a5c427, the release commit (with ``eco-g``).
+* ``mend-b.rst``: port register leaves fed from above their parent in the mend, which made the block worse.
+* ``mutants-a.rst``: the bench run ``retire_peers`` and the mutants it catches.

@@ -75,7 +75,7 @@ is what the hand-off views are built from (`make handoff`, read back with
 | Decision latency | at most 12 cycles | 12 | `signoff-j`, 7a5c427 |
 | Bench runs | all pass | 16 of 16 items | `signoff-j`, 7a5c427 |
 | Coverage | 90% of lines and branches | 100% of lines and branches, with two written exclusions | `signoff-j`, 7a5c427 |
-| Mutants | 85% of all, 70% in control | 27 of 30 (90%), 19 of 20 (95%) | `signoff-j`, 7a5c427 |
+| Mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 19 of 20 (95%); 27 of 30 on `signoff-j` | `mutants-a`, 7781766 |
 | Setup slack at SS, placed (ideal clocks) | within about 5% of 943 ps, and about 30 ps for the kit update | +24.0 ps, TNS 0 | `route-d` placement, 05f531b |
 | Setup and hold at global route (after repair) | met | setup -41.8 ps, hold +5.5 ps | `route-e`, 990bef1 |
 | Setup at SS, routed (sign-off extraction, 5% OCV) | met | +12.2 ps at SS (func), +204.7 ps (shift); -39.0 ps on `signoff-e` before the repair round | `signoff-j`, 7a5c427 |
@@ -133,7 +133,10 @@ the cached databases, so `make` took them as its own. How each database
 was made is in its run record; the frozen repair step of `repair-j` ran
 with 4 threads where `make` uses 8 (see Open), and the ECO's repair,
 route, mend and final views ran through `make` at the scripts that
-7a5c427 holds (`runs/eco-e.rst`). The commits after 7a5c427 change records and documents only.
+7a5c427 holds (`runs/eco-e.rst`). The commits after 7a5c427 change
+records and documents, and 7781766 adds the bench run `retire_peers`
+(`runs/mutants-a.rst`); no stage's inputs changed, so the databases are
+the same.
 The ECO needed no RTL or test patch.
 
 The earlier release 1.0 named `route-d` and `eco-b` (SIGNOFF FAIL at
@@ -230,7 +233,13 @@ The block is flat, so there is no flat timing script across levels.
   moves port registers to leaves near the mean within 40 um (51 moved);
   the trial `cts-h` (`runs/cts-h.rst`), which feeds late parents from
   higher up, took the count on the estimate from 68 to 24 and widened the
-  spread by 8 ps, and has not been routed.
+  spread by 8 ps, and has not been routed. The trial `mend-b`
+  (`runs/mend-b.rst`) fed the late leaves from the net above their
+  parent on the routed database: 0 over on the estimate, but routed, the
+  long new branches made those leaves later (127 over, worst +123.6 ps
+  late at SS) and hold failed at FF (-65.8 ps), so it is not in the flow;
+  the next step is a new buffer near each group of late leaves, checked
+  against a trial route.
 - The repair round routes every signal net again (70 minutes, 38.7 GB),
   clock nets too: routes that kept the unchanged wires did not close
   (`runs/repair-c.rst`, `runs/repair-h.rst`). The new clock wires moved
@@ -246,7 +255,9 @@ The block is flat, so there is no flat timing script across levels.
   attempt; at the ECO level (91 cells, 4,376 nets, `eco-e`) it needed all
   four, each stop on a flip-flop pin in the router's first or third
   iteration, and took 2 hours 54 minutes. A fifth such pin would stop
-  `make`; the stage does not find such pins before the route.
+  `make`; the stage does not find such pins before the route, and it
+  records only the first pin of a stop, though the router can print
+  several (`mend-b`, whose route needed all four attempts).
 - The kit-update ECO (`eco-g`) misses only the port register skew (177 of
   903) and the own clock check (spread 151.4 ps, insertion 465.1 ps, the
   SRAM clocks 105.1 ps early); both follow the frozen block's tree.
@@ -266,13 +277,19 @@ The block is flat, so there is no flat timing script across levels.
   the gate search of `advance_launch_gates`, `launch_slack` and
   `capture_slack`); folding them changes the round's input hash, so it
   waits for the next run of the round.
-- Mutants: 27 of 30 and 19 of 20 in control (`signoff-d`, as in `signoff-c`). Survivor 1
-  holds a sequence-number bit of one decision-queue entry at 0, which only
-  numbers above 16,383 show (about 8.4 million cycles); `make seq-wrap`
-  catches it, outside sign-off. Survivor 18 forces the peer match of the
-  slot retirement of row 16, which retires another peer's slot and so only
-  costs hits; the run that would show it (a resident hit of one peer after
-  another peer closes a segment at the same ring position) is not written.
-  Survivors 25 (the egress fill count) and 91 (the park queue's free flag
-  in reset) are reached by no legal traffic (design plan). Coverage has two
-  written exclusions in `signoff/creede_dsc.toml`.
+- Mutants: 28 of 30 and 19 of 20 in control in the bench and mutants run
+  `mutants-a` (`runs/mutants-a.rst`), against 27 of 30 in `signoff-j`.
+  Survivor 1 holds a sequence-number bit of one decision-queue entry at 0,
+  which only numbers above 16,383 show (about 8.4 million cycles);
+  `make seq-wrap` catches it, outside sign-off. Mutant 18, which forces the
+  peer match of the slot retirement of row 16 on one slot, is now caught by
+  the run `retire_peers`. With a window of four segments, segments 0 and 1
+  of peers 0 to 7 are refilled into all sixteen resident slots, peer 8
+  closes its segments 3 and 4, which retire its own slots at ring positions
+  0 and 1, and a hit on each of the sixteen segments must then verify with
+  no refill read, with 16 chunks parked and 16 refills in the counters.
+  The run follows `refill_order` in one bench entry, because the bench may
+  have no more than twelve. Survivors 25 (the egress fill count) and 91
+  (the park queue's free flag in reset) are reached by no legal traffic
+  (design plan). Coverage has two written exclusions in
+  `signoff/creede_dsc.toml`.
