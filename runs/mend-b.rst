@@ -7,8 +7,12 @@ A trial of one more step in the mend (``runs/mend-b/mend_b.diff`` on
 finish gds`` with 8 threads on the frozen round's cached ``routed.odb``
 (``repair-j``, the start of ``mend-a``). Its result made the block worse,
 so the step is not in the flow: the scripts went back to those of 2531b2c
-and the mend was run again on the same database (``mend-a``'s result, to
-restore the cache).
+and ``make finish gds`` ran the mend again on the same database, to
+restore the build cache. It stopped on the same pin in its first attempt
+and routed clean in its second, as ``mend-a`` did, and wrote
+``mend-a``'s final database again, byte for byte (the SHA-256 that the
+ECO's input hash holds for its start); the flow's extraction after fill
+gives the same path classes (``runs/mend-a/eco_after.txt``).
 
 The step
 ========
@@ -93,8 +97,18 @@ Cause
 =====
 
 The estimate gave every leaf input on one of the six nets the same
-arrival, the driver's (348.9 ps on ``clknet_4_13_0``): it held no wire
-delay for those pins. Routed, the nets of the fourth level run from their
+arrival, the driver's (348.9 ps on ``clknet_4_13_0``): those nets had no
+parasitics at all. The mend's ``read_parasitics`` estimates every net
+from its placement and then reads the extraction, and reading the SPEF
+drops the estimates, so a net without a section is timed with its pin
+loads only. A session after the run, on the same database with the step
+applied (``/tmp`` script, not kept), showed it: after ``read_parasitics``
+the inputs of ``clkbuf_leaf_496`` and ``clkbuf_leaf_471`` take 348.9 ps;
+after ``estimate_parasitics -placement`` alone (every net estimated),
+401.8 ps and 394.7 ps, where ``signoff-j``'s SS extraction of
+``mend-a`` has ``clkbuf_leaf_496`` take its input at 389.9 ps before
+the step. So the estimate that the step relied on was never made, and
+the placement estimate would have shown the step gaining nothing. Routed, the nets of the fourth level run from their
 driver to leaves spread over the east half; ``clknet_4_13_0`` has 25 pins
 and 61.2 fF. On the extraction, the moved leaves take their input 36.3 ps
 later than the estimate on the mean and up to 81.8 ps later
@@ -106,18 +120,22 @@ flip-flop takes 125.3 ps at FF. So the moved leaves arrive later than
 before, not earlier: the hold cells that the estimate called for went to
 the wrong side, and the capture clocks that came late fail hold.
 
-Two weaknesses of the mend stage show here too. A changed clock net's
-estimate cannot be trusted for its pins' arrival without a check against
-the extraction, and ``eco/mend.sh`` spends an attempt on each
-DRT-1231 pin that the router prints, though one stop can print several.
+Two weaknesses of the mend stage show here too. The nets that the mend
+adds, the hold cells' among them, are timed in the mend without wire
+parasitics, since ``read_parasitics`` leaves them none, though
+``eco/mend.tcl`` says that they get the placement estimate; the
+extraction after the route is what judges them (``mend-a`` met hold
+there). And ``eco/mend.sh`` spends an attempt on each DRT-1231 pin that
+the router prints, though one stop can print several.
 
 Next
 ====
 
 A leaf that must arrive earlier gets a new buffer near it (a string from
 a net higher up, as ``cts-h`` builds at the tree stage), so that the
-upper net gains one short branch and not a wire to each leaf. The
-estimate of the new branch is checked against a trial route and
-extraction before the mend's hold step relies on it, and the mend records
-every DRT-1231 pin of a stop. The trial ``cts-h`` remains the other way,
+upper net gains one short branch and not a wire to each leaf. The mend
+reads the extraction first and then estimates only the nets without a
+section, the new branch is checked against a trial route and extraction
+before the mend's hold step relies on it, and the mend records every
+DRT-1231 pin of a stop. The trial ``cts-h`` remains the other way,
 at the tree stage.

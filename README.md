@@ -257,7 +257,12 @@ The block is flat, so there is no flat timing script across levels.
   iteration, and took 2 hours 54 minutes. A fifth such pin would stop
   `make`; the stage does not find such pins before the route, and it
   records only the first pin of a stop, though the router can print
-  several (`mend-b`, whose route needed all four attempts).
+  several (`mend-b`, whose route needed all four attempts). The nets
+  that the mend adds, the hold cells' among them, are timed in the mend
+  without wire parasitics: `read_parasitics` estimates every net and then
+  reads the extraction, which drops the estimates (`runs/mend-b.rst`);
+  `eco/mend.tcl` says otherwise. The extraction after the route judges
+  them.
 - The kit-update ECO (`eco-g`) misses only the port register skew (177 of
   903) and the own clock check (spread 151.4 ps, insertion 465.1 ps, the
   SRAM clocks 105.1 ps early); both follow the frozen block's tree.
