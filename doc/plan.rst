@@ -565,6 +565,22 @@ flip-flops arrive more than 20 ps after the mean get a branch of their
 own from higher up the tree, and gates more than 20 ps early move to a
 later net nearby. The SRAM clock pins hang on the register tree.
 
+Port registers are held within 47.2 ps (5% of the period) of the
+flip-flops' mean arrival at every corner. On the placement estimate, one
+more than 30 ps off moves to a leaf of its clock domain within 40 um
+whose flip-flops arrive within 15 ps of the mean. On the routed and
+mended database, the clock buffers above a port register that still
+arrives more than 42.2 ps after the mean take their SLVT view, from the
+leaf up, one corner a session in three sweeps of SS, TT and FF, the last
+of which only checks (``eco/skew.sh``; ``eco/finish.tcl`` applies the
+swaps). The SLVT view has the layout, pins and wires of the LVT one, so
+the step needs no routing. Where a swap takes a hold endpoint under 2 ps,
+the capture clock is advanced too, and where it takes a setup endpoint
+under 10 ps (or under the mended database's worst slack, where that is
+lower), the launch clock; a swap that still leaves an endpoint under its
+floor is taken back, the buffer nearest the root first, and is not tried
+again.
+
 ``clk`` has these targets at SS:
 
 .. list-table::

@@ -23,7 +23,8 @@ $(ECO_DIR)/kit/layer_rc.tcl $(ECO_DIR)/kit/rcx_patterns.rules: $(ECO_DIR)/kit/ba
 
 # a repair round on a routed database (eco/eco.tcl): repair on the start's extraction, a new route of
 # every signal net of the repaired database (eco/route.tcl), the mend of the last misses on the routed
-# database's extraction (eco/mend.sh), then fill and the final views (eco/finish.tcl);
+# database's extraction (eco/mend.sh), the port register step's clock buffer swaps on the mended
+# database's extraction (eco/skew.sh), then those swaps, fill and the final views (eco/finish.tcl);
 # arguments: the round's folder, its start, its kit folder (empty for the frozen kit) and its kit files
 ROUND_FLOW := $(ROUTE_FLOW) eco/eco.tcl eco/extract.tcl eco/eco_procs.tcl eco/eco_settings.tcl
 round_env = ECO_DIR=$(1) ECO_START=$(2) ECO_KIT_DIR=$(3)
@@ -47,7 +48,14 @@ $(1)/mend.hash: $(ROUTE_FLOW) eco/extract.tcl eco/mend.sh eco/mend.tcl eco/mend_
 $(1)/mended.odb: $(1)/mend.hash
 	$(call round_env,$(1),$(2),$(3)) OPENROAD='$$(OPENROAD)' eco/mend.sh
 
-$(1)/finish.hash: $(ROUTE_FLOW) eco/finish.tcl eco/eco_procs.tcl $(4) $(1)/mended.odb FORCE
+$(1)/skew.hash: $(ROUTE_FLOW) flow/corner_liberty.tcl eco/extract.tcl eco/skew.sh eco/skew.tcl eco/skew_procs.tcl \
+  eco/skew_settings.tcl eco/eco_procs.tcl $(4) $(1)/mended.odb FORCE
+	$$(hash_inputs)
+$(1)/skew/swaps.txt: $(1)/skew.hash
+	$(call round_env,$(1),$(2),$(3)) OPENROAD='$$(OPENROAD)' eco/skew.sh
+
+$(1)/finish.hash: $(ROUTE_FLOW) eco/finish.tcl eco/eco_procs.tcl eco/skew_procs.tcl $(4) $(1)/mended.odb \
+  $(1)/skew/swaps.txt FORCE
 	$$(hash_inputs)
 $(1)/final.odb: private LOG = $(1)/logs/finish.log
 $(1)/final.odb: $(1)/finish.hash

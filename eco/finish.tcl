@@ -3,13 +3,16 @@ set eco_dir $::env(ECO_DIR)
 set kit_dir [expr {[info exists ::env(ECO_KIT_DIR)] ? $::env(ECO_KIT_DIR) : ""}]
 set reports $eco_dir/reports
 
-# the repaired database, routed (eco/route.tcl) and mended (eco/mend.sh)
+# the repaired database, routed (eco/route.tcl) and mended (eco/mend.sh), with the port register step's
+# clock buffer swaps (eco/skew.sh), which change only Vt views and so keep layout and wires
 read_db $eco_dir/mended.odb
 source flow/kit_rules.tcl
 source flow/cts_settings.tcl
 source flow/route_settings.tcl
 source flow/cts_procs.tcl
 source eco/eco_procs.tcl
+source eco/skew_procs.tcl
+apply_swaps [read_swaps $eco_dir/skew/swaps.txt]
 if {$kit_dir ne ""} {
   source $kit_dir/layer_rc.tcl
   set extraction_rules $kit_dir/rcx_patterns.rules

@@ -32,7 +32,7 @@ $(HANDOFF_BASE).lef $(HANDOFF_BASE).v $(HANDOFF_BASE)_supplies.v $(HANDOFF_DIR)/
   flow/handoff.tcl $(HANDOFF_SOURCE)/final.odb
 	$(call handoff_session,$(OPENROAD) flow/handoff.tcl,views)
 
-HANDOFF_SDC_INPUTS = flow/handoff_sdc.tcl flow/handoff_corner.tcl $(SDC) $(HANDOFF_SOURCE)/final.odb $(HANDOFF_BASE)_SS.spef
+HANDOFF_SDC_INPUTS = flow/handoff_sdc.tcl flow/handoff_corner.tcl flow/corner_liberty.tcl $(SDC) $(HANDOFF_SOURCE)/final.odb $(HANDOFF_BASE)_SS.spef
 
 $(HANDOFF_BASE)_func.sdc $(HANDOFF_BASE)_model.sdc &: $(HANDOFF_SDC_INPUTS)
 	$(call handoff_session,HANDOFF_CORNER=SS HANDOFF_MODE=func $(OPENROAD) flow/handoff_sdc.tcl,sdc_func)
@@ -40,7 +40,7 @@ $(HANDOFF_BASE)_func.sdc $(HANDOFF_BASE)_model.sdc &: $(HANDOFF_SDC_INPUTS)
 $(HANDOFF_BASE)_shift.sdc: $(HANDOFF_SDC_INPUTS)
 	$(call handoff_session,HANDOFF_CORNER=SS HANDOFF_MODE=shift $(OPENROAD) flow/handoff_sdc.tcl,sdc_shift)
 
-HANDOFF_CORNER_INPUTS = flow/handoff_corner.tcl $(HANDOFF_SOURCE)/final.odb $(HANDOFF_BASE)_%.spef $(HANDOFF_BASE)_model.sdc
+HANDOFF_CORNER_INPUTS = flow/handoff_corner.tcl flow/corner_liberty.tcl $(HANDOFF_SOURCE)/final.odb $(HANDOFF_BASE)_%.spef $(HANDOFF_BASE)_model.sdc
 
 $(HANDOFF_BASE)_%.lib: flow/handoff_model.tcl $(HANDOFF_CORNER_INPUTS)
 	$(call handoff_session,HANDOFF_CORNER=$* $(OPENROAD) flow/handoff_model.tcl,model_$*)
