@@ -446,6 +446,51 @@ routing overflow (share of tiles). Area is standard cells and macros.
      -
      -
      -
+   * - ``skew-a``
+     - a696785 with the step's first scripts, not kept
+     - the port register step after the mend on ``mend-a``'s database; stopped in the FF session, whose walk up the clock path stopped at clock gates
+     -
+     -
+     - +1.7 ps at FF, not taken back
+     -
+     -
+     -
+   * - ``skew-b``
+     - a696785 with the step's second scripts, not kept
+     - the step in two sweeps, fill, GDS: 55 swaps
+     - +10.1
+     - 0
+     - +2.6 ps at SS on the step's own timing
+     -
+     -
+     - 28,683
+   * - ``signoff-k``
+     - the same
+     - ``make signoff-block`` on ``skew-b``: SIGNOFF FAIL, 26 passed; failed: slack (hold -1.9 ps at SS, one scan path); open: clocks (3 of 903 port registers at FF)
+     - +8.9
+     - 0
+     - -1.9 ps at SS
+     -
+     - 0
+     - 28,683
+   * - ``skew-c``
+     - bccfedb
+     - the step in three sweeps, the last only checking, fill, GDS: 61 swaps, 10 buffers refused
+     - +10.1
+     - 0
+     - +2.6 ps at SS
+     -
+     -
+     - 28,683
+   * - ``signoff-l``
+     - bccfedb
+     - ``make signoff-block`` on ``skew-c``: SIGNOFF OPEN, 27 passed; open: clocks (11 of 903 port registers at FF, none at SS or TT); own clock tree check fails (spread 121.8 ps)
+     - +10.1
+     - 0
+     - +2.6 ps at SS, +3.7 ps at FF
+     -
+     - 0
+     - 28,683
 
 Records
 =======
@@ -476,3 +521,4 @@ Records
 * ``signoff-j.rst``: the same from a clean clone of 7a5c427, the release commit (with ``eco-g``).
 * ``mend-b.rst``: port register leaves fed from above their parent in the mend, which made the block worse.
 * ``mutants-a.rst``: the bench run ``retire_peers`` and the mutants it catches.
+* ``skew-a.rst``: the port register step after the mend, its trials and the frozen block's sign-off with it (with ``skew-b``, ``skew-c``, ``signoff-k`` and ``signoff-l``).

@@ -8,11 +8,11 @@ creede_dsc,core_area_um2,50753
 creede_dsc,die_area_um2,52836.2
 creede_dsc,excepted_endpoints,9215
 creede_dsc,exceptions,14
-creede_dsc,hold_slack_ns,0.003199
+creede_dsc,hold_slack_ns,0.002572
 creede_dsc,max_delays_ns,0.943
 creede_dsc,period_ns,0.943
-creede_dsc,power_mw,167.541
-creede_dsc,setup_slack_ns,0.012231
+creede_dsc,power_mw,167.646
+creede_dsc,setup_slack_ns,0.010098
 creede_dsc,synth_cells,75827
 creede_dsc,timed_endpoints,93544
 creede_dsc,wire_length_um,801461

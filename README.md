@@ -11,7 +11,7 @@ History segments spill to and refill from DRAM over a 256-bit AXI4 port. The
 block holds 18 SRAM macros (two `fakeram_256x128` for the delay line, sixteen
 `fakeram_256x64` for the index and the segment store).
 
-![routed block (repair-j with its mend, the final database), macro row along the north edge](runs/mend-a/final.png)
+![routed block (repair-j with its mend; the port register step after it changes no wire), macro row along the north edge](runs/mend-a/final.png)
 
 The specification is in `doc/plan.rst` (function, pipeline, memories, size,
 clocking, floorplan and power grid) and `doc/interface.rst` (ports,
@@ -30,19 +30,36 @@ database's own extraction, the last hold misses get delay cells, slew
 misses a buffer and setup misses the SLVT view of their cells, and only
 the changed nets and their neighbours are routed again. On `repair-j`
 the mend put a delay cell on 8 endpoints and one buffer, and routed clean
-in its second attempt (`mend-a`).
+in its second attempt (`mend-a`). Since bccfedb the port register step
+follows the mend (`eco/skew.sh`, `runs/skew-a.rst`): on the mended
+database's own extraction, one corner a session, the clock buffers above
+late port registers take their SLVT view, which changes no wire, and
+`eco/finish.tcl` applies them before fill. On `mend-a`'s database it kept
+61 swaps (`skew-c`).
 
-`make signoff` from a clean clone of 7a5c427, with the build folder linked
-to the build cache so that no stage was rebuilt (`runs/signoff-j.rst`),
-gives SIGNOFF OPEN at both levels:
+The frozen block at bccfedb (`signoff-l`: `make signoff-block` with 8
+threads in the working tree of bccfedb, with the build cache, so that only
+the port register step, the finish stage and the GDS ran; not yet from a
+clean clone) gives SIGNOFF OPEN, 27 checks passed. Setup and hold are met
+at every corner in both modes (setup +10.1 ps at SS, hold +2.6 ps at SS
+and +3.7 ps at FF); routing, DRC, LVS, IR drop, slew, the bench,
+coverage, mutants, gate-level runs, equivalence and the SDC checks pass,
+and the record check wrote the figures (`--record`) without comparing
+them. Open: 11 of 903 port registers over the skew limit at FF, none at
+SS or TT (clocks, under its pending row; 85, 53 and 49 on `signoff-j`).
+The project's own clock check fails on the spread of the `clk` arrivals
+(121.8 ps against 60 ps).
 
-- frozen block (`signoff-j`): SIGNOFF OPEN, 28 checks passed. Setup and
-  hold are met at every corner in both modes (setup +12.2 ps at SS, hold
-  +3.2 ps at FF); routing, DRC, LVS, IR drop (2.04%), slew, the bench,
-  coverage, mutants, gate-level runs, equivalence, the SDC checks and the
-  record pass. Open: 85 of 903 port registers over the skew limit at SS
-  (clocks, under its pending row). The project's own clock check fails on
-  the spread of the `clk` arrivals (135.5 ps against 60 ps).
+The kit-update ECO has not yet run on that frozen database: `make
+eco-final` at bccfedb builds a new one from it, and the figures below are
+of the ECO on the frozen database of 7a5c427 (before the port register
+step). `make signoff` from a clean clone of 7a5c427, with the build
+folder linked to the build cache so that no stage was rebuilt
+(`runs/signoff-j.rst`), gave SIGNOFF OPEN at both levels:
+
+- frozen block (`signoff-j`, on `mend-a`): SIGNOFF OPEN, 28 checks
+  passed; setup +12.2 ps at SS, hold +3.2 ps at FF; open: 85 of 903 port
+  registers over the skew limit at SS; own clock check: spread 135.5 ps.
 - kit-update ECO (`eco-g`, on `eco-e`): SIGNOFF OPEN, 29 checks passed.
   Setup +8.3 ps at SS, hold +2.7 ps at FF, no slew pin over; routing,
   DRC, LVS, IR drop (2.07%), `[frozen]` and the macro check pass. Open:
@@ -78,23 +95,23 @@ is what the hand-off views are built from (`make handoff`, read back with
 | Mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 19 of 20 (95%); 27 of 30 on `signoff-j` | `mutants-a`, 7781766 |
 | Setup slack at SS, placed (ideal clocks) | within about 5% of 943 ps, and about 30 ps for the kit update | +24.0 ps, TNS 0 | `route-d` placement, 05f531b |
 | Setup and hold at global route (after repair) | met | setup -41.8 ps, hold +5.5 ps | `route-e`, 990bef1 |
-| Setup at SS, routed (sign-off extraction, 5% OCV) | met | +12.2 ps at SS (func), +204.7 ps (shift); -39.0 ps on `signoff-e` before the repair round | `signoff-j`, 7a5c427 |
-| Hold at FF and SS, both modes, routed | met | +3.2 ps at FF in both modes, +13.0 ps at SS (-0.5 ps on `signoff-g`, before the mend) | `signoff-j`, 7a5c427 |
-| Routing violations | none | none | `mend-a`; `signoff-j`, 7a5c427 |
-| Slew | Liberty's limit of 320 ps | no pin over (1 on `signoff-e`, 14 on `route-d`, 155 on `route-c`) | `signoff-j`, 7a5c427 |
-| Port buffers | every port | every port | `signoff-j`, 7a5c427 |
-| Port register skew | within 5% of the period of the mean arrival | 85 of 903 over at SS (53 at TT, 49 at FF), worst +63.7 ps | `signoff-j`, 7a5c427 |
-| Clock slew at registers, TT | at most 60 ps | no pin over, worst 46.0 ps | `signoff-j`, 7a5c427 |
-| Clock insertion and spread (design plan) | `clk` at most 460 ps and 60 ps | 443.4 ps, 135.5 ps | `make clock-tree` on `mend-a` (`signoff-j`) |
-| Static IR drop | at most 3% | 2.04% (estimate: SRAM power from the specification) | `signoff-j`, 7a5c427 |
-| Equivalence, synthesized and RTL to routed | every register | every register | `signoff-j`, 7a5c427 |
-| DRC, LVS, gate-level bench | pass | pass | `signoff-j`, 7a5c427 |
+| Setup at SS, routed (sign-off extraction, 5% OCV) | met | +10.1 ps at SS (func), +204.7 ps (shift); +12.2 ps on `signoff-j` before the port register step, -39.0 ps on `signoff-e` before the repair round | `signoff-l`, bccfedb |
+| Hold at FF and SS, both modes, routed | met | +2.6 ps at SS, +3.7 ps at FF, in both modes (+13.0 ps and +3.2 ps on `signoff-j`; -0.5 ps on `signoff-g`, before the mend) | `signoff-l`, bccfedb |
+| Routing violations | none | none | `mend-a`; `signoff-l`, bccfedb |
+| Slew | Liberty's limit of 320 ps | no pin over (1 on `signoff-e`, 14 on `route-d`, 155 on `route-c`) | `signoff-l`, bccfedb |
+| Port buffers | every port | every port | `signoff-l`, bccfedb |
+| Port register skew | within 5% of the period (47.15 ps) of the mean arrival | 11 of 903 over at FF, worst +48.1 ps, none at SS or TT (85, 53 and 49 on `signoff-j`, worst +63.7 ps) | `signoff-l`, bccfedb |
+| Clock slew at registers, TT | at most 60 ps | no pin over | `signoff-l`, bccfedb |
+| Clock insertion and spread (design plan) | `clk` at most 460 ps and 60 ps | 429.7 ps, 121.8 ps (443.4 ps and 135.5 ps on `mend-a`) | `make clock-tree` on `skew-c` (`signoff-l`), bccfedb |
+| Static IR drop | at most 3% | 2.04% (estimate: SRAM power from the specification) | `signoff-l`, bccfedb |
+| Equivalence, synthesized and RTL to routed | every register | every register | `signoff-l`, bccfedb |
+| DRC, LVS, gate-level bench | pass | pass | `signoff-l`, bccfedb |
 | Utilization at the floorplan | 52% | 52.33% | `route-d` placement, 05f531b |
 | Outline | 2:1, fixed at RTL freeze | core 318.60 x 159.30 um | `route-d`, 05f531b |
-| SLVT share | at most 32% of instances | 3.69% of 89,337 cells | `check_cells.py` on `mend-a` (`signoff-j`) |
-| Banned cells of the kit update | none | none | `check_cells.py` on `mend-a` |
-| Macros | 18, R0, north row, 0.96 um apart in a column | met | `check_floorplan.py` on `mend-a` (`signoff-j`) |
-| Scan shift, four-state reset (own) | every chain, no unknown control output | pass | `signoff-j`, 7a5c427 |
+| SLVT share | at most 32% of instances | 3.76% of 89,337 cells (3.69% on `mend-a`) | `check_cells.py` on `skew-c` (`signoff-l`), bccfedb |
+| Banned cells of the kit update | none | none | `check_cells.py` on `skew-c` (`signoff-l`), bccfedb |
+| Macros | 18, R0, north row, 0.96 um apart in a column | met | `check_floorplan.py` on `skew-c` (`signoff-l`), bccfedb |
+| Scan shift, four-state reset (own) | every chain, no unknown control output | pass | `signoff-l`, bccfedb |
 | Sequence wrap, review row 16 (own) | no hit on the previous pass | pass | `make seq-wrap`, b5b3cd2 |
 | ECO: banned cells | none | none of 89,679 cells (`check_cells.py`) | `eco-e` (`eco-g`), 0fb1c3c |
 | ECO: outline, pins, pin order, logic of the frozen block | kept | kept (`[frozen]` passes) | `eco-g`, 7a5c427 |
@@ -133,10 +150,13 @@ the cached databases, so `make` took them as its own. How each database
 was made is in its run record; the frozen repair step of `repair-j` ran
 with 4 threads where `make` uses 8 (see Open), and the ECO's repair,
 route, mend and final views ran through `make` at the scripts that
-7a5c427 holds (`runs/eco-e.rst`). The commits after 7a5c427 change
-records and documents, and 7781766 adds the bench run `retire_peers`
-(`runs/mutants-a.rst`); no stage's inputs changed, so the databases are
-the same.
+7a5c427 holds (`runs/eco-e.rst`). Of the commits after 7a5c427, 7781766
+adds the bench run `retire_peers` (`runs/mutants-a.rst`), and bccfedb
+adds the port register step after the mend, which changes the frozen
+final database (`skew-c`) and so the start of the ECO; the release's
+databases are those of 7a5c427, and a release from bccfedb or later needs
+the ECO run again, a clean-clone `make signoff` and `signoff run
+--release` at both levels.
 The ECO needed no RTL or test patch.
 
 The earlier release 1.0 named `route-d` and `eco-b` (SIGNOFF FAIL at
@@ -192,7 +212,7 @@ the ECO's configuration.
 | `make synth` | Yosys synthesis to `build/flow/synth.v` and a cell report |
 | `make floorplan`, `pdn`, `scan`, `place` | one OpenROAD script a stage, each writing its database in `build/flow` |
 | `make cts`, `groute`, `route`, `finish`, `gds` | clock trees and repair, global and detailed routing, the final views (the repair round's, below), GDS |
-| `make repair` | the repair round after routing on `route.odb` (`eco/`), whose final views are the chain's `final.odb`: useful skew on failing gated launches (a clock gate fed one buffer earlier) and captures (delay cells), design, setup and hold repair on parasitics extracted in a session of their own (`eco/extract.tcl`), a delay cell on each hold endpoint that repair leaves inside its margin, design repair, hold repair and design repair again, a new route of every signal net (`eco/route.tcl`), the mend of the last misses on the routed database's extraction with the changed nets routed again (`eco/mend.sh`, `runs/mend-a.rst`), fill and the final views in `build/flow/repair` (`runs/repair-h.rst`) |
+| `make repair` | the repair round after routing on `route.odb` (`eco/`), whose final views are the chain's `final.odb`: useful skew on failing gated launches (a clock gate fed one buffer earlier) and captures (delay cells), design, setup and hold repair on parasitics extracted in a session of their own (`eco/extract.tcl`), a delay cell on each hold endpoint that repair leaves inside its margin, design repair, hold repair and design repair again, a new route of every signal net (`eco/route.tcl`), the mend of the last misses on the routed database's extraction with the changed nets routed again (`eco/mend.sh`, `runs/mend-a.rst`), the port register step's SLVT views for the clock buffers above late port registers (`eco/skew.sh`, `runs/skew-a.rst`), fill and the final views in `build/flow/repair` (`runs/repair-h.rst`) |
 | `make eco-final` | the kit-update ECO on the frozen `final.odb`: the updated kit derived by `eco/kit_update.py` into `build/eco/kit`, then the same repair round and mend with the banned cells swapped and the updated layer RC and extraction rules, to `build/eco/final.odb` and its GDS |
 | `make layer-fit` | wire capacitance per layer fitted to the extracted loads of the final database's worst paths (`runs/layer-fit-a.rst`) |
 | `make handoff`, `handoff-check` | the hand-off views of a routed database (GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes), and their read-back in a fresh session against the port budgets |
@@ -227,19 +247,35 @@ The block is flat, so there is no flat timing script across levels.
 
 ## Open
 
-- The clock tree spreads the `clk` arrivals over 135.5 ps (plan: 60 ps,
-  `mend-a`), and 85 of 903 port registers sit over 47.2 ps from the mean
-  at SS (`signoff-j`): the late ones hang on east leaves whose parents arrive late. The tree stage
-  moves port registers to leaves near the mean within 40 um (51 moved);
-  the trial `cts-h` (`runs/cts-h.rst`), which feeds late parents from
-  higher up, took the count on the estimate from 68 to 24 and widened the
-  spread by 8 ps, and has not been routed. The trial `mend-b`
-  (`runs/mend-b.rst`) fed the late leaves from the net above their
-  parent on the routed database: 0 over on the estimate, but routed, the
-  long new branches made those leaves later (127 over, worst +123.6 ps
-  late at SS) and hold failed at FF (-65.8 ps), so it is not in the flow;
-  the next step is a new buffer near each group of late leaves, checked
-  against a trial route.
+- The clock tree spreads the `clk` arrivals over 121.8 ps (plan: 60 ps,
+  `skew-c`), and 11 of 903 port registers sit over 47.15 ps from the mean
+  at FF (`signoff-l`; none at SS or TT, where `signoff-j` had 85 at SS).
+  The late ones hang on east leaves of the register tree whose parents
+  arrive late. The tree stage moves port registers to leaves near the
+  mean within 40 um (51 moved); the port register step after the mend
+  (`runs/skew-a.rst`) gives the buffers above late ones their SLVT view,
+  but refuses the swaps nearest the root: they take the scan path from
+  `u_egress.stage2_data[62]` to `dec_offset[2]/SI` under 2 ps of hold at
+  SS, and advancing that capture clock takes the SRAM read paths into
+  `dec_offset` under 10 ps of setup. The next step is to run it before
+  the mend's hold step, so that a delay cell on that pin is routed with
+  the mend's other changes. Earlier trials: `cts-h` (`runs/cts-h.rst`),
+  which feeds late parents from higher up, took the count on the estimate
+  from 68 to 24 and widened the spread by 8 ps, and has not been routed;
+  `mend-b` (`runs/mend-b.rst`) fed the late leaves from the net above
+  their parent on the routed database and, routed, made them later (127
+  over, hold -65.8 ps at FF), so it is not in the flow.
+- The port register step spends setup and hold room: at SS setup fell
+  from +12.2 ps to +10.1 ps and hold from +13.0 ps to +2.6 ps (a scan
+  path), against the design plan's 30 ps of setup for the kit update. Its
+  floors are 10 ps of setup and 2 ps of hold on its own timing, which
+  matched sign-off's (`signoff-l`).
+- The kit-update ECO has not run on the frozen database of bccfedb. A
+  trial of the port register step on `eco-e`'s mended database left 38 of
+  903 port registers over at SS, 36 at TT and 48 at FF (177, 124 and 74
+  before it): the ECO's tree, with the updated rules, is later in its east
+  half than the SLVT views give back, and its setup (+8.3 ps) refuses the
+  swaps near the root.
 - The repair round routes every signal net again (70 minutes, 38.7 GB),
   clock nets too: routes that kept the unchanged wires did not close
   (`runs/repair-c.rst`, `runs/repair-h.rst`). The new clock wires moved
@@ -263,9 +299,10 @@ The block is flat, so there is no flat timing script across levels.
   reads the extraction, which drops the estimates (`runs/mend-b.rst`);
   `eco/mend.tcl` says otherwise. The extraction after the route judges
   them.
-- The kit-update ECO (`eco-g`) misses only the port register skew (177 of
-  903) and the own clock check (spread 151.4 ps, insertion 465.1 ps, the
-  SRAM clocks 105.1 ps early); both follow the frozen block's tree.
+- The kit-update ECO of 7a5c427 (`eco-g`) misses only the port register
+  skew (177 of 903) and the own clock check (spread 151.4 ps, insertion
+  465.1 ps, the SRAM clocks 105.1 ps early); both follow the frozen
+  block's tree.
 - `report_path_classes` (`eco/eco_procs.tcl`) gives a class with no
   failing endpoint the slack of the first path group's worst path, not the
   class's own, and `mend_hold_endpoints` prints its "worst hold at FF" the
