@@ -1,7 +1,7 @@
 #!/bin/sh
 # the mend after a repair round's route (eco/mend.tcl) with its extraction first, repeated while its
 # detailed route stops on a pin without an access point (DRT-1231): each attempt also destroys the wire
-# of the net of every pin named so far; OPENROAD names the command that runs a script
+# of the net of every pin that the stops so far named; OPENROAD names the command that runs a script
 set -u
 round=$ECO_DIR
 dir=$round/mend
@@ -18,17 +18,26 @@ while :; do
     echo "mend: routed at attempt $attempt"
     exit 0
   fi
-  pin=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' "$log" | head -n 1)
-  if [ -z "$pin" ]; then
+  # every pin that the stop names, in the order printed, since one stop can name several
+  sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' "$log" | awk '!seen[$0]++' \
+    > "$dir/stop_pins.txt"
+  if [ ! -s "$dir/stop_pins.txt" ]; then
     tail -n 30 "$log"
     exit 1
   fi
-  if grep -qxF "$pin" "$dir/access_pins.txt"; then
-    echo "mend: attempt $attempt stopped on $pin again"
+  new=0
+  while IFS= read -r pin; do
+    if grep -qxF "$pin" "$dir/access_pins.txt"; then
+      echo "mend: attempt $attempt stopped on $pin again"
+    else
+      echo "$pin" >> "$dir/access_pins.txt"
+      echo "mend: attempt $attempt stopped on $pin without an access point"
+      new=$((new + 1))
+    fi
+  done < "$dir/stop_pins.txt"
+  if [ "$new" -eq 0 ]; then
     exit 1
   fi
-  echo "$pin" >> "$dir/access_pins.txt"
-  echo "mend: attempt $attempt stopped on $pin without an access point"
   attempt=$((attempt + 1))
   if [ "$attempt" -gt "$attempts" ]; then
     echo "mend: no route after $attempts attempts"

@@ -491,6 +491,15 @@ routing overflow (share of tiles). Area is standard cells and macros.
      -
      - 0
      - 28,683
+   * - ``mend-c``
+     - the commit of ``runs/mend-c.rst``
+     - the mend of the frozen round again, every pin of a DRT-1231 stop recorded: stopped once, routed at the second attempt, the same mended database byte for byte; no later stage ran
+     -
+     -
+     -
+     -
+     - 0
+     -
 
 Records
 =======
@@ -522,3 +531,4 @@ Records
 * ``mend-b.rst``: port register leaves fed from above their parent in the mend, which made the block worse.
 * ``mutants-a.rst``: the bench run ``retire_peers`` and the mutants it catches.
 * ``skew-a.rst``: the port register step after the mend, its trials and the frozen block's sign-off with it (with ``skew-b``, ``skew-c``, ``signoff-k`` and ``signoff-l``).
+* ``mend-c.rst``: the mend again with every pin of a stop recorded.

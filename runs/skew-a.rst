@@ -155,6 +155,16 @@ routing stage can add: the next step is to run the port register step
 before the mend's hold step, whose delay cells are routed with the mend's
 other changes.
 
+A session on the same mended database and extraction (script under
+``/tmp``, not kept), with the 61 swaps and the 10 refused buffers all in
+their SLVT view, shows the bound: 0 over at SS (worst +23.0 ps) and at
+FF (+39.1 ps), no failing endpoint at FF, but 43 hold and 14 setup
+endpoints fail at SS (func mode, scan inputs held low). The refused
+buffers include the register tree's root string, whose swaps move the
+ungated flip-flops earlier against the gated trees; a step before the
+mend's hold step would still pick its swaps one by one, and count the
+delay cells that each one costs.
+
 The ECO level
 =============
 

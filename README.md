@@ -291,9 +291,10 @@ The block is flat, so there is no flat timing script across levels.
   attempt; at the ECO level (91 cells, 4,376 nets, `eco-e`) it needed all
   four, each stop on a flip-flop pin in the router's first or third
   iteration, and took 2 hours 54 minutes. A fifth such pin would stop
-  `make`; the stage does not find such pins before the route, and it
-  records only the first pin of a stop, though the router can print
-  several (`mend-b`, whose route needed all four attempts). The nets
+  `make`, and the stage does not find such pins before the route. It now
+  records every pin that a stop names (`runs/mend-c.rst`: on the frozen
+  block, whose stop named one pin, it wrote the same mended database
+  byte for byte); the ECO level has not run with it. The nets
   that the mend adds, the hold cells' among them, are timed in the mend
   without wire parasitics: `read_parasitics` estimates every net and then
   reads the extraction, which drops the estimates (`runs/mend-b.rst`);
