@@ -5,7 +5,7 @@ mend-c: the mend again with every pin of a stop recorded
 ``eco/mend.sh`` recorded only the first pin that a stop of the detailed
 route on a pin without an access point (DRT-1231) named, though one stop
 can name several (``mend-b``, whose third attempt was spent on a pin that
-the second had already printed). Since the commit of this record it
+the second had already printed). Since 30a3ade it
 records every pin that a stop names, in the order printed, and fails only
 when a stop names no pin that an earlier attempt has not already freed;
 a run of the script with a stand-in for OpenROAD (a shell script under

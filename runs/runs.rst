@@ -492,7 +492,7 @@ routing overflow (share of tiles). Area is standard cells and macros.
      - 0
      - 28,683
    * - ``mend-c``
-     - the commit of ``runs/mend-c.rst``
+     - 30a3ade
      - the mend of the frozen round again, every pin of a DRT-1231 stop recorded: stopped once, routed at the second attempt, the same mended database byte for byte; no later stage ran
      -
      -
