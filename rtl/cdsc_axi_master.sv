@@ -133,9 +133,9 @@ module cdsc_axi_master (
   // of their clock gates, so it needs no wide select tree
   logic        spill_accept;
   logic        aw_load;
-  logic        aw_taken;
+  logic        aw_issued;
   logic        aw_hold_valid;
-  logic [39:0] aw_hold_addr;
+  logic [39:9] aw_hold_addr;
   logic        aw_hold_clk;
   logic [2:0]  spill_outstanding;
 
@@ -147,9 +147,9 @@ module cdsc_axi_master (
     if (clear) begin
       axi_awvalid   <= 1'b0;
       aw_hold_valid <= 1'b0;
-      aw_taken      <= 1'b0;
+      aw_issued     <= 1'b0;
     end else begin
-      aw_taken <= axi_awvalid && axi_awready;
+      aw_issued <= admit && aw_load && (aw_hold_valid || spill_accept);
       if (!admit) begin
         aw_hold_valid <= 1'b0;
         if (axi_awready) begin
@@ -165,7 +165,8 @@ module cdsc_axi_master (
   end
 
   // the address reloads whenever the register is free, valid or not
-  logic aw_out_clk;
+  logic        aw_out_clk;
+  logic [39:9] aw_addr;
 
   cdsc_clock_gate u_aw_out_gate (
     .clk         (clk),
@@ -175,8 +176,11 @@ module cdsc_axi_master (
   );
 
   always_ff @(posedge aw_out_clk) begin
-    axi_awaddr <= aw_hold_valid ? aw_hold_addr : spill_req_addr;
+    aw_addr <= aw_hold_valid ? aw_hold_addr : spill_req_addr[39:9];
   end
+
+  // bursts are 512-byte aligned
+  assign axi_awaddr = {aw_addr, 9'd0};
 
   cdsc_clock_gate u_aw_hold_gate (
     .clk         (clk),
@@ -186,7 +190,7 @@ module cdsc_axi_master (
   );
 
   always_ff @(posedge aw_hold_clk) begin
-    aw_hold_addr <= spill_req_addr;
+    aw_hold_addr <= spill_req_addr[39:9];
   end
 
   // spill bursts from request to write response
@@ -200,8 +204,10 @@ module cdsc_axi_master (
   end
 
   // write data channel
-  // a beat is taken only for a burst whose address was accepted. while
-  // draining, the rest of such a burst goes out with zero strobes
+  // a beat is taken only for a burst whose address is on the pins, and never
+  // waits for awready, since a slave may wait for wvalid before it accepts
+  // the address. while draining, the rest of such a burst goes out with zero
+  // strobes
   logic         w_granted;
   logic         w_fill;
   logic         w_in_valid;
@@ -215,7 +221,7 @@ module cdsc_axi_master (
   logic         w_hold_last;
   logic         w_hold_clk;
 
-  assign w_granted        = w_credit != 3'd0 || aw_taken;
+  assign w_granted        = w_credit != 3'd0 || aw_issued;
   assign spill_beat_ready = admit && !w_hold_valid && w_granted;
   assign w_fill           = !admit && !halted && !w_hold_valid && w_granted;
   assign w_in_valid       = (spill_beat_valid && spill_beat_ready) || w_fill;
@@ -227,7 +233,7 @@ module cdsc_axi_master (
       w_credit <= 3'd0;
       w_beat   <= 4'd0;
     end else begin
-      w_credit <= w_credit + 3'(aw_taken) - 3'(w_in_valid && w_in_last);
+      w_credit <= w_credit + 3'(aw_issued) - 3'(w_in_valid && w_in_last);
       if (w_in_valid) begin
         w_beat <= w_beat + 4'd1;
       end
@@ -310,7 +316,7 @@ module cdsc_axi_master (
   logic        refill_accept;
   logic        ar_load;
   logic        ar_hold_valid;
-  logic [39:0] ar_hold_addr;
+  logic [39:9] ar_hold_addr;
   logic        ar_hold_clk;
   logic [2:0]  refill_outstanding;
 
@@ -335,7 +341,8 @@ module cdsc_axi_master (
     end
   end
 
-  logic ar_out_clk;
+  logic        ar_out_clk;
+  logic [39:9] ar_addr;
 
   cdsc_clock_gate u_ar_out_gate (
     .clk         (clk),
@@ -345,8 +352,10 @@ module cdsc_axi_master (
   );
 
   always_ff @(posedge ar_out_clk) begin
-    axi_araddr <= ar_hold_valid ? ar_hold_addr : refill_req_addr;
+    ar_addr <= ar_hold_valid ? ar_hold_addr : refill_req_addr[39:9];
   end
+
+  assign axi_araddr = {ar_addr, 9'd0};
 
   cdsc_clock_gate u_ar_hold_gate (
     .clk         (clk),
@@ -356,7 +365,7 @@ module cdsc_axi_master (
   );
 
   always_ff @(posedge ar_hold_clk) begin
-    ar_hold_addr <= refill_req_addr;
+    ar_hold_addr <= refill_req_addr[39:9];
   end
 
   // read beats

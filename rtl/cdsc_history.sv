@@ -53,6 +53,7 @@ module cdsc_history (
   logic [19:0]       closed_seq;
   logic [19:0]       spill_seq;
   logic [19:0]       spill_ring;
+  logic [30:0]       spill_base;
   logic [19:0]       refill_ring;
   logic [3:0]        spill_pointer;
   logic [31:0]       pending_doubled;
@@ -166,7 +167,7 @@ module cdsc_history (
           spill_state <= SPILL_ADDRESS;
         end
         SPILL_ADDRESS: begin
-          spill_req_addr <= {cfg_hist_base + {11'd0, spill_ring}, 9'd0};
+          spill_base <= cfg_hist_base + {11'd0, spill_ring};
           spill_req_valid <= 1'b1;
           spill_start <= 1'b1;
           spill_state <= SPILL_REQUEST;
@@ -218,6 +219,7 @@ module cdsc_history (
     refill_ring <= ring_index(cfg_window_log2, refill_check_peer, refill_check_seq);
   end
 
+  assign spill_req_addr = {spill_base, 9'd0};
   assign refill_address = {cfg_hist_base + {11'd0, refill_ring}, 9'd0};
 
 endmodule

@@ -84,6 +84,7 @@ module cdsc_park_queue #(
   logic             queue_pop;
   logic             candidate_valid;
   logic             candidate_settled;
+  logic [30:0]      refill_base;
   logic [3:0]       candidate_slot;
   logic             candidate_clock;
 
@@ -310,8 +311,10 @@ module cdsc_park_queue #(
 
   always_ff @(posedge clk) begin
     if (candidate_settled && !refill_req_valid) begin
-      refill_req_addr <= refill_address;
+      refill_base <= refill_address[39:9];
     end
   end
+
+  assign refill_req_addr = {refill_base, 9'd0};
 
 endmodule

@@ -371,8 +371,10 @@ module cdsc_segment_store (
   end
 
   // resident macros, lookup verify first, then refill write, then parked-hit verify
+  // a parked read waits for any lookup verify read, open macros too, because
+  // read_select serves one read a cycle
   assign lookup_resident = verify_valid & ~verify_open;
-  assign park_verify_grant = park_verify_valid & ~lookup_resident & (refill_buffer_count == 2'd0);
+  assign park_verify_grant = park_verify_valid & ~verify_valid & (refill_buffer_count == 2'd0);
 
   always_comb begin
     for (int macro = 0; macro < 4; macro++) begin

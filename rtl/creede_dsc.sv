@@ -84,7 +84,37 @@ module creede_dsc (
   // scan_mode gives the reset pins direct control of every domain
   assign core_reset = scan_mode ? !rst_n : !rst_n_synced;
   assign reg_reset = scan_mode ? !rrst_n : !rrst_n_synced;
-  assign system_reset = core_reset && (scan_mode ? !rrst_n : !rrst_n_core_synced);
+
+  // system reset
+  // both resets are the system reset only if the later came within
+  // SYSTEM_WINDOW cycles of the earlier, so that a reset of one domain keeps
+  // its own effect while the other is held. the flops cannot tell when the
+  // resets fell at power-up, so both held for SYSTEM_HOLD cycles count too
+  localparam int SYSTEM_WINDOW = 16;
+  localparam int SYSTEM_HOLD = 128;
+
+  logic                     both_reset;
+  logic                     lone_reset;
+  logic [SYSTEM_WINDOW-1:0] lone_history;
+  logic [SYSTEM_HOLD-1:0]   both_history;
+  logic                     resets_apart;
+  logic                     apart;
+
+  assign both_reset = core_reset && (scan_mode ? !rrst_n : !rrst_n_core_synced);
+  assign lone_reset = core_reset != !rrst_n_core_synced;
+  assign apart = both_history[0] ? resets_apart : &lone_history;
+
+  always_ff @(posedge clk) begin
+    lone_history <= {lone_history[SYSTEM_WINDOW-2:0], lone_reset};
+    both_history <= {both_history[SYSTEM_HOLD-2:0], both_reset};
+    if (!both_reset) begin
+      resets_apart <= 1'b0;
+    end else begin
+      resets_apart <= apart;
+    end
+  end
+
+  assign system_reset = both_reset && (scan_mode || !apart || &both_history);
 
   // chains are stitched by the flow
   assign scan_out = '0;
@@ -498,6 +528,7 @@ module creede_dsc (
 
   // history port
   logic axi_drained;
+  logic core_in_reset;
   logic count_spill;
   logic count_refill;
   logic count_axi_error;
@@ -587,6 +618,11 @@ module creede_dsc (
     .count_literal      (count_literal)
   );
 
+  // status bit 0 leaves a flop of its own, so the crossing cannot glitch
+  always_ff @(posedge clk) begin
+    core_in_reset <= core_reset || !axi_drained;
+  end
+
   // register port
   cdsc_regs u_regs (
     .clk                  (clk),
@@ -601,7 +637,7 @@ module creede_dsc (
     .reg_wdata            (reg_wdata),
     .reg_ack              (reg_ack),
     .reg_rdata            (reg_rdata),
-    .core_in_reset_status (core_reset || !axi_drained),
+    .core_in_reset_status (core_in_reset),
     .sweep_active         (sweep_active),
     .count_chunk          (count_chunk),
     .count_new            (count_new),

@@ -21,9 +21,11 @@ DATA = {
     "reg_ack": ["reg_rdata"],
 }
 
-# two synchronizer stages and the output register take three edges; the rest is margin
-CHECK_FROM_EDGE = 8
-RESET_RCLK_CYCLES = 16
+# two synchronizer stages and the output register take three edges; the rest is margin. from an
+# unknown start the system reset acts only once both resets have been held for 128 clk cycles
+CHECK_FROM_EDGE = {"clk": 136, "rclk": 8}
+# the system reset needs both held for 128 clk cycles when the flops cannot tell when they fell
+RESET_RCLK_CYCLES = 24
 # the index sweep takes 256 cycles and the delay line empties in 1,024
 RUN_CYCLES = 1300
 TIME_LIMIT_S = 3600
@@ -73,7 +75,7 @@ with open(output_path) as handle:
         clock, edge, reset, *fields = line.split()
         sample = samples[clock].setdefault(int(edge), {"reset": reset})
         sample.update(field.split("=", 1) for field in fields)
-if any(len(edges) <= CHECK_FROM_EDGE for edges in samples.values()):
+if any(len(edges) <= CHECK_FROM_EDGE[clock] for clock, edges in samples.items()):
     sys.exit(f"FAIL: reset simulation, {output_path} holds too few samples")
 released = {clock: min((edge for edge, sample in edges.items() if sample["reset"] == "1"), default=None)
             for clock, edges in samples.items()}
@@ -86,7 +88,7 @@ def known(value):
 failures = []
 print(f"{'output':<15} {'clock':<5} {'checked':>7} {'unknown':>7} {'last unknown':>12} {'value at end':>12}  result")
 for clock, outputs in CONTROL.items():
-    edges = sorted(edge for edge in samples[clock] if edge >= CHECK_FROM_EDGE)
+    edges = sorted(edge for edge in samples[clock] if edge >= CHECK_FROM_EDGE[clock])
     for output in outputs:
         unknown = [edge for edge in edges if not known(samples[clock][edge][output])]
         last = str(unknown[-1]) if unknown else "-"
@@ -100,7 +102,7 @@ for clock, outputs in CONTROL.items():
 print(f"{'data output':<15} {'clock':<5} {'checked':>7} {'unknown':>7} {'while valid':>12}  result")
 for qualifier, outputs in DATA.items():
     clock = "rclk" if qualifier in CONTROL["rclk"] else "clk"
-    edges = sorted(edge for edge in samples[clock] if edge >= CHECK_FROM_EDGE)
+    edges = sorted(edge for edge in samples[clock] if edge >= CHECK_FROM_EDGE[clock])
     for output in outputs:
         unknown = [edge for edge in edges if not known(samples[clock][edge][output])]
         qualified = [edge for edge in unknown if samples[clock][edge][qualifier] != "0"]
@@ -110,11 +112,12 @@ for qualifier, outputs in DATA.items():
             failures.append(output)
 
 seconds = time.time() - started
+start = f"edge {CHECK_FROM_EDGE['clk']} of clk and {CHECK_FROM_EDGE['rclk']} of rclk"
 reset = (f"both resets for {arguments.reset_rclk_cycles} rclk cycles, released at clk edge {released['clk']}"
          if arguments.reset_rclk_cycles else "no reset")
 if failures:
-    print(f"FAIL: reset simulation, {len(failures)} outputs unknown from edge {CHECK_FROM_EDGE} of their clock on "
+    print(f"FAIL: reset simulation, {len(failures)} outputs unknown from {start} on "
           f"({', '.join(failures)}; {reset}, {len(samples['clk'])} clk cycles, {seconds:.0f} s)")
     sys.exit(1)
-print(f"PASS: reset simulation, {sum(map(len, CONTROL.values()))} control outputs known from edge {CHECK_FROM_EDGE} "
-      f"of their clock to the end ({reset}, {len(samples['clk'])} clk cycles, {seconds:.0f} s)")
+print(f"PASS: reset simulation, {sum(map(len, CONTROL.values()))} control outputs known from {start} "
+      f"to the end ({reset}, {len(samples['clk'])} clk cycles, {seconds:.0f} s)")

@@ -68,11 +68,6 @@ sources.VSS = [
 
 [[coverage.exclude]]
 module = "cdsc_axi_master"
-text = ["end else if (spill_accept) begin", "axi_awaddr <= aw_hold_valid ? aw_hold_addr : spill_req_addr;"]
-reason = "a spill's data reads end only after its AW has been accepted, and the history starts the next spill only then, so a spill request never meets an AW that waits on the pins"
-
-[[coverage.exclude]]
-module = "cdsc_axi_master"
 text = ["if (r_hold_valid) begin"]
 reason = "lookup verify reads of the resident macros are at least two cycles apart, so a refill beat is never still waiting when the next R beat arrives"
 
@@ -118,8 +113,8 @@ reason = "rclk to clk: the configuration qualifier and the snapshot request, eac
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.snapshot_acknowledge_reg", "sweep_active_reg", "u_axi_master.draining_reg"]
-reason = "clk to rclk: the snapshot acknowledge, the index sweep and the AXI drain, each through its own two-flop cdsc_sync"
+from = ["u_regs.snapshot_acknowledge_reg", "sweep_active_reg", "core_in_reset_reg"]
+reason = "clk to rclk: the snapshot acknowledge, the index sweep and the core-in-reset status (core reset or AXI drain), each a flip-flop of its own through its own two-flop cdsc_sync"
 
 [[crossing]]
 scheme = "reset"

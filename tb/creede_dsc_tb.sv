@@ -35,6 +35,13 @@ module creede_dsc_tb;
   localparam int STALL_AR = 3;
   localparam int STALL_R = 4;
   localparam int STALL_SYSTEM = 5;
+  localparam int STALL_CORE_FIRST = 6;
+  localparam int STALL_REGISTER_FIRST = 7;
+
+  localparam int SYSTEM_RESET_SKEW = 15;
+  localparam int SYSTEM_RESET_OVERLAP = 128;
+  localparam int POWER_UP_CYCLES = 132;
+  localparam int STATUS_READ_SPAN = 30;
 
   localparam bit [15:0] ADDRESS_ID = 16'h0000;
   localparam bit [15:0] ADDRESS_STATUS = 16'h0004;
@@ -138,20 +145,23 @@ module creede_dsc_tb;
   class write_burst;
     longint     address;
     longint     ready_edge;
+    longint     shown_edge;
     int         beats;
+    bit         accepted;
     bit         drained;
     bit         full_strobes;
     bit [255:0] data[16];
   endclass
 
   class read_burst;
-    longint address;
-    longint ready_edge;
-    int     beats;
-    int     error_beat;
-    int     early_last_beat;
-    bit     wait_write;
-    longint wait_until;
+    longint    address;
+    longint    ready_edge;
+    int        beats;
+    bit [15:0] error_beats;
+    int        early_last_beat;
+    bit        failed;
+    bit        wait_write;
+    longint    wait_until;
   endclass
 
   class segment_record;
@@ -174,7 +184,7 @@ module creede_dsc_tb;
   logic [3:0]   m_axis_tid;
   logic [31:0]  m_axis_tuser;
   logic         axi_awvalid;
-  logic         axi_awready = 1'b0;
+  logic         axi_awready;
   logic [39:0]  axi_awaddr;
   logic [7:0]   axi_awlen;
   logic [2:0]   axi_awsize;
@@ -303,8 +313,13 @@ module creede_dsc_tb;
 
   // reset tracking in the core domain
   bit     core_in_reset = 1'b1;
-  bit     system_reset = 1'b1;
+  bit     system_reset = 1'b0;
   longint reset_fall_edge = 0;
+  bit     register_low = 1'b1;
+  longint register_fall_edge_clk = 0;
+  bit     fall_edges_known = 1'b0;
+  longint system_reset_edge = NEVER;
+  longint reset_acted_edge = NEVER;
   longint take_from_edge = NEVER;
   bit [30:0] core_hist_base = '0;
   bit [4:0]  core_window_log2 = 5'd4;
@@ -358,6 +373,7 @@ module creede_dsc_tb;
 
   // axi slave
   write_burst    aw_queue[$];
+  write_burst    aw_shown;
   write_burst    b_queue[$];
   read_burst     r_queue[$];
   write_burst    spill_log[$];
@@ -388,6 +404,10 @@ module creede_dsc_tb;
   bit            next_arready = 1'b0;
   bit            bready_reported = 1'b0;
   bit            early_w_reported = 1'b0;
+  bit            low_address_reported = 1'b0;
+  logic          awready_level = 1'b0;
+  bit            awready_with_wvalid = 1'b0;
+  bit            wready_held = 1'b0;
   int            ready_style = 0;
   int            ready_percent = 100;
   int            ready_run [3];
@@ -409,6 +429,8 @@ module creede_dsc_tb;
   bit            inject_rresp_error = 1'b0;
   bit            inject_rlast_error = 1'b0;
   longint        spills_counted = 0;
+  longint        refill_requests_total = 0;
+  longint        last_ar_edge = 0;
   longint        refills_counted = 0;
   longint        axi_errors_counted = 0;
   longint        spill_bursts_total = 0;
@@ -447,6 +469,9 @@ module creede_dsc_tb;
   bit                next_we = 1'b0;
   bit [15:0]         next_addr = '0;
   bit [31:0]         next_wdata = '0;
+  bit                status_watch = 1'b0;
+  longint            status_read_edge [$];
+  bit                status_read_bit [$];
 
   // vectors of the reference model
   logic [79:0]  vector_stream [65536];
@@ -641,6 +666,7 @@ module creede_dsc_tb;
     b_presenting = 1'b0;
     r_presenting = 1'b0;
     aw_waiting = 1'b0;
+    aw_shown = null;
   endfunction
 
   function automatic void core_reset_event();
@@ -650,10 +676,10 @@ module creede_dsc_tb;
     segment_log.delete();
     foreach (aw_queue[index])
       aw_queue[index].drained = 1'b1;
-    drain_b_owed = system_reset ? 0 : aw_queue.size() + b_queue.size();
-    drain_r_owed = system_reset ? 0 : r_queue.size();
-    if (system_reset)
-      axi_fabric_reset();
+    drain_b_owed = aw_queue.size() + b_queue.size();
+    if (aw_shown != null && aw_shown.beats == 16)
+      drain_b_owed++;
+    drain_r_owed = r_queue.size();
     count_new = 0;
     count_reference = 0;
     count_literal_fingerprinted = 0;
@@ -678,13 +704,43 @@ module creede_dsc_tb;
     system_reset = 1'b0;
   endfunction
 
+  // both resets act as the system reset when the later falls within 15 cycles of the earlier, or once they have
+  // overlapped for more than 128 cycles. The first rule cannot apply at power-up, where no fall was seen.
+  function automatic bit system_reset_due();
+    longint overlap_from;
+    if (rst_n || rrst_n)
+      return 1'b0;
+    if (fall_edges_known && reset_fall_edge - register_fall_edge_clk <= SYSTEM_RESET_SKEW
+        && register_fall_edge_clk - reset_fall_edge <= SYSTEM_RESET_SKEW)
+      return 1'b1;
+    overlap_from = reset_fall_edge > register_fall_edge_clk ? reset_fall_edge : register_fall_edge_clk;
+    return edge_count - overlap_from > SYSTEM_RESET_OVERLAP;
+  endfunction
+
   function automatic void track_core_reset();
+    if (rst_n && rrst_n)
+      fall_edges_known = 1'b1;
+    if (rrst_n) begin
+      register_low = 1'b0;
+    end else if (!register_low) begin
+      register_low = 1'b1;
+      register_fall_edge_clk = edge_count;
+    end
     if (!rst_n) begin
       if (!core_in_reset) begin
         core_in_reset = 1'b1;
-        system_reset = !rrst_n;
+        system_reset = 1'b0;
         reset_fall_edge = edge_count;
         core_reset_event();
+      end
+      if (!system_reset && system_reset_due()) begin
+        system_reset = 1'b1;
+        system_reset_edge = edge_count;
+        if (reset_acted_edge == NEVER)
+          reset_acted_edge = edge_count + 6;
+        drain_b_owed = 0;
+        drain_r_owed = 0;
+        axi_fabric_reset();
       end
       take_from_edge = NEVER;
     end else if (core_in_reset) begin
@@ -1030,12 +1086,12 @@ module creede_dsc_tb;
 
   function automatic void refill_order_check(bit [39:0] address);
     foreach (aw_queue[index])
-      if (aw_queue[index].address == longint'(address))
+      if (aw_queue[index].address == longint'(address) && aw_queue[index].shown_edge < edge_count)
         flag_error($sformatf("refill AR to %h while the spill to that address still sends W", address));
     foreach (b_queue[index])
       if (b_queue[index].address == longint'(address))
         flag_error($sformatf("refill AR to %h before the B of the spill to that address", address));
-    if (aw_waiting && aw_waiting_address == address && aw_waiting_edge < edge_count)
+    if (aw_shown != null && aw_shown.beats == 16 && aw_shown.address == longint'(address))
       flag_error($sformatf("refill AR to %h while the spill AW to that address waits", address));
   endfunction
 
@@ -1048,6 +1104,11 @@ module creede_dsc_tb;
         waiting = 1'b1;
     if (waiting)
       flag_error($sformatf("spill AW to %h while a refill of that address waits for its data", address));
+  endfunction
+
+  function automatic void spill_wait_response(write_burst burst);
+    burst.ready_edge = edge_count + longint'(axi_random.range(b_latency_min, b_latency_max));
+    b_queue.push_back(burst);
   endfunction
 
   function automatic void w_handshake();
@@ -1075,8 +1136,8 @@ module creede_dsc_tb;
     burst.beats++;
     if (burst.beats == 16) begin
       void'(aw_queue.pop_front());
-      burst.ready_edge = edge_count + longint'(axi_random.range(b_latency_min, b_latency_max));
-      b_queue.push_back(burst);
+      if (burst.accepted)
+        spill_wait_response(burst);
       foreach (r_queue[index])
         if (r_queue[index].wait_write && r_queue[index].address == burst.address) begin
           r_queue[index].wait_write = 1'b0;
@@ -1089,11 +1150,14 @@ module creede_dsc_tb;
     end
   endfunction
 
-  function automatic void aw_handshake();
+  // a burst is followed from the first cycle of its AW, since its W beats may come before the AW is accepted
+  function automatic void aw_show();
     write_burst burst;
     burst = new();
     burst.address = longint'(axi_awaddr);
+    burst.shown_edge = edge_count;
     burst.beats = 0;
+    burst.accepted = 1'b0;
     burst.drained = core_in_reset;
     burst.full_strobes = 1'b1;
     if (axi_awlen != 8'd15 || axi_awsize != 3'd5 || axi_awburst != 2'd1)
@@ -1102,11 +1166,28 @@ module creede_dsc_tb;
       flag_error($sformatf("spill AW to %h, outside the 512-byte slots of the history region at %h", axi_awaddr,
                            longint'(core_hist_base) << 9));
     aw_queue.push_back(burst);
-    last_aw_edge[burst.address] = edge_count;
-    spill_bursts_total++;
+    aw_shown = burst;
     if (core_in_reset)
       drain_b_owed++;
-    if (aw_queue.size() + b_queue.size() > MOST_OUTSTANDING)
+  endfunction
+
+  function automatic void aw_handshake();
+    write_burst burst;
+    int outstanding;
+    if (aw_shown == null)
+      aw_show();
+    burst = aw_shown;
+    aw_shown = null;
+    burst.accepted = 1'b1;
+    last_aw_edge[burst.address] = edge_count;
+    spill_bursts_total++;
+    if (burst.beats == 16)
+      spill_wait_response(burst);
+    outstanding = b_queue.size();
+    foreach (aw_queue[index])
+      if (aw_queue[index].accepted)
+        outstanding++;
+    if (outstanding > MOST_OUTSTANDING)
       flag_error("more than four spill bursts wait for B");
   endfunction
 
@@ -1116,8 +1197,9 @@ module creede_dsc_tb;
     burst.address = longint'(axi_araddr);
     burst.ready_edge = edge_count + longint'(axi_random.range(r_latency_min, r_latency_max));
     burst.beats = 0;
-    burst.error_beat = -1;
+    burst.error_beats = '0;
     burst.early_last_beat = -1;
+    burst.failed = 1'b0;
     burst.wait_write = refill_wait_write;
     burst.wait_until = edge_count + longint'(refill_wait_cycles);
     if (refill_wait_write) begin
@@ -1132,7 +1214,7 @@ module creede_dsc_tb;
       flag_error($sformatf("refill AR to %h, outside the 512-byte slots of the history region at %h", axi_araddr,
                            longint'(core_hist_base) << 9));
     if (inject_rresp_error) begin
-      burst.error_beat = 5;
+      burst.error_beats = 16'h0820;
       inject_rresp_error = 1'b0;
     end
     if (inject_rlast_error) begin
@@ -1140,6 +1222,8 @@ module creede_dsc_tb;
       inject_rlast_error = 1'b0;
     end
     r_queue.push_back(burst);
+    refill_requests_total++;
+    last_ar_edge = edge_count;
     if (core_in_reset)
       drain_r_owed++;
     if (r_queue.size() > MOST_OUTSTANDING)
@@ -1161,8 +1245,18 @@ module creede_dsc_tb;
   endfunction
 
   function automatic void axi_step();
-    if (core_in_reset && system_reset) begin
-      if (edge_count > reset_fall_edge + 4 && (axi_awvalid || axi_wvalid || axi_arvalid))
+    // address bits below the 512-byte slot, valid or not
+    if (edge_count >= reset_acted_edge && !low_address_reported
+        && (axi_awaddr[8:0] != 0 || axi_araddr[8:0] != 0)) begin
+      flag_error($sformatf("axi_awaddr[8:0] is %h and axi_araddr[8:0] %h, both must be zero once reset has acted",
+                           axi_awaddr[8:0], axi_araddr[8:0]));
+      low_address_reported = 1'b1;
+    end
+
+    // nothing is judged before the power-up reset has acted
+    if (reset_acted_edge == NEVER || (core_in_reset && system_reset)) begin
+      if (reset_acted_edge != NEVER && edge_count > system_reset_edge + 4
+          && (axi_awvalid || axi_wvalid || axi_arvalid))
         flag_error("an AXI valid output is high during the system reset");
       axi_fabric_reset();
       next_awready = 1'b0;
@@ -1176,15 +1270,14 @@ module creede_dsc_tb;
     if (axi_arvalid && !(previous_arvalid && !previous_arready))
       refill_order_check(axi_araddr);
 
-    // responses
+    // responses, which count only outside a drain, one error for each B and for each refill burst
     if (axi_bvalid && axi_bready) begin
       void'(b_queue.pop_front());
       b_presenting = 1'b0;
       if (drain_b_owed > 0) begin
         drain_b_owed--;
         drain_end_edge = edge_count;
-      end
-      if (core_active()) begin
+      end else if (core_active()) begin
         spills_counted++;
         if (axi_bresp != 0)
           axi_errors_counted++;
@@ -1200,32 +1293,43 @@ module creede_dsc_tb;
       read_burst burst;
       burst = r_queue[0];
       r_presenting = 1'b0;
-      if (core_active()) begin
-        if (axi_rresp != 0)
-          axi_errors_counted++;
-        if (axi_rlast && burst.beats != 15)
-          axi_errors_counted++;
-      end
+      if (axi_rresp != 0 || axi_rlast != (burst.beats == 15))
+        burst.failed = 1'b1;
       burst.beats++;
       if (burst.beats == 16) begin
         void'(r_queue.pop_front());
         refill_bursts_total++;
-        if (drain_r_owed > 0) begin
-          drain_r_owed--;
-          drain_end_edge = edge_count;
-        end
         refill_done_edge[burst.address] = edge_count;
         if (r_bursts_allowed > 0)
           r_bursts_allowed--;
-        if (core_active())
+        if (drain_r_owed > 0) begin
+          drain_r_owed--;
+          drain_end_edge = edge_count;
+        end else if (core_active()) begin
           refills_counted++;
+          if (burst.failed)
+            axi_errors_counted++;
+        end
       end
     end
 
-    // write data
-    if (axi_wvalid && aw_queue.size() == 0 && !early_w_reported) begin
-      flag_error("axi_wvalid is high before the AW of its burst was accepted");
-      early_w_reported = 1'b1;
+    // write address shown
+    if (axi_awvalid && !(previous_awvalid && !previous_awready)) begin
+      if (!core_in_reset)
+        spill_order_check(axi_awaddr);
+      aw_show();
+    end
+
+    // write data, which may come before its AW is accepted but never before the cycle after its AW is valid
+    if (axi_wvalid && !early_w_reported) begin
+      if (aw_queue.size() == 0) begin
+        flag_error("axi_wvalid is high with no AW of its burst shown");
+        early_w_reported = 1'b1;
+      end else if (aw_queue[0].beats == 0 && aw_queue[0].shown_edge >= edge_count) begin
+        flag_error($sformatf("the first W beat of the burst to %h is in the cycle in which its AW becomes valid",
+                             aw_queue[0].address));
+        early_w_reported = 1'b1;
+      end
     end
     if (previous_wvalid && !previous_wready
         && (!axi_wvalid || axi_wdata != previous_wdata || axi_wstrb != previous_wstrb || axi_wlast != previous_wlast))
@@ -1233,13 +1337,11 @@ module creede_dsc_tb;
     if (axi_wvalid && axi_wready && aw_queue.size() > 0)
       w_handshake();
 
-    // write address
-    if (!core_in_reset && previous_awvalid && !previous_awready && (!axi_awvalid || axi_awaddr != previous_awaddr))
+    // write address handshake, held through a drain as well
+    if (previous_awvalid && !previous_awready && (!axi_awvalid || axi_awaddr != previous_awaddr))
       flag_error("the AW channel changed while it waited for axi_awready");
     if (core_in_reset && edge_count > reset_fall_edge + 3 && axi_awvalid && !previous_awvalid)
       flag_error($sformatf("new AW to %h while rst_n is asserted", axi_awaddr));
-    if (!core_in_reset && axi_awvalid && !(previous_awvalid && !previous_awready))
-      spill_order_check(axi_awaddr);
     if (axi_awvalid && axi_awready)
       aw_handshake();
 
@@ -1268,7 +1370,8 @@ module creede_dsc_tb;
 
     // next cycle
     next_awready = ready_choice(0) && !aw_hold;
-    next_wready = ready_choice(1) && !w_hold && aw_queue.size() > 0;
+    next_wready = ready_choice(1) && aw_queue.size() > 0;
+    next_wready = (next_wready || wready_held) && !w_hold;
     if (aw_queue.size() > 0 && w_stall_after >= 0 && aw_queue[0].beats >= w_stall_after)
       next_wready = 1'b0;
     next_arready = ready_choice(2) && !ar_hold;
@@ -1286,10 +1389,13 @@ module creede_dsc_tb;
       r_presenting = 1'b1;
       r_present_data = memory_read((burst.address >> 5) + longint'(burst.beats));
       r_present_last = burst.beats == 15 || burst.beats == burst.early_last_beat;
-      r_present_response = burst.beats == burst.error_beat ? 2'b10 : 2'b00;
+      r_present_response = burst.error_beats[burst.beats] ? 2'b10 : 2'b00;
     end
     remember_axi();
   endfunction
+
+  // a slave that can raise axi_awready only in a cycle in which axi_wvalid is high
+  assign axi_awready = awready_level && (!awready_with_wvalid || axi_wvalid);
 
   function automatic bit axi_quiet();
     return aw_queue.size() == 0 && b_queue.size() == 0 && r_queue.size() == 0 && !axi_awvalid && !axi_arvalid
@@ -1306,7 +1412,7 @@ module creede_dsc_tb;
     s_axis_tvalid <= driven_beat.valid;
     s_axis_tdata <= driven_beat.data;
     s_axis_tid <= driven_beat.peer;
-    axi_awready <= next_awready;
+    awready_level <= next_awready;
     axi_wready <= next_wready;
     axi_arready <= next_arready;
     axi_bvalid <= b_presenting;
@@ -1326,7 +1432,7 @@ module creede_dsc_tb;
     register_hist_base = '0;
     register_window_log2 = 5'd4;
     register_config_stable = 1'b1;
-    qualifier_expected = 1'b1;
+    qualifier_expected = 1'b0;
   endfunction
 
   function automatic void register_model_write(bit [15:0] address, bit [31:0] data);
@@ -1343,7 +1449,7 @@ module creede_dsc_tb;
   function automatic register_request_t background_request();
     register_request_t request;
     int choice;
-    choice = register_random.below(4);
+    choice = status_watch ? 4 : register_random.below(4);
     request.write = 1'b0;
     request.data = '0;
     request.id = 0;
@@ -1364,9 +1470,13 @@ module creede_dsc_tb;
         request.expected = {27'd0, register_window_log2};
         request.check = register_config_stable;
       end
-      default: begin
+      3: begin
         request.address = ADDRESS_SNAPSHOT;
         request.expected = '0;
+      end
+      default: begin
+        request.address = ADDRESS_STATUS;
+        request.check = 1'b0;
       end
     endcase
     return request;
@@ -1404,6 +1514,9 @@ module creede_dsc_tb;
       register_in_reset = 1'b0;
       register_release_edge = rclk_edge;
     end
+    // the qualifier is low during rrst_n and rises four cycles after it
+    if (rclk_edge == register_release_edge + 4)
+      qualifier_expected = 1'b1;
     if (reg_ack) begin
       if (!register_busy) begin
         flag_error("reg_ack without a request");
@@ -1421,6 +1534,10 @@ module creede_dsc_tb;
         end
         if (register_current.id != 0)
           register_results[register_current.id] = reg_rdata;
+        if (status_watch && !register_current.write && (register_current.address & 16'hfffc) == ADDRESS_STATUS) begin
+          status_read_edge.push_back(edge_count);
+          status_read_bit.push_back(reg_rdata[0]);
+        end
         register_busy = 1'b0;
       end
       if (last_ack_edge == rclk_edge - 1)
@@ -1593,10 +1710,12 @@ module creede_dsc_tb;
     rrst_n = 1'b1;
   endtask
 
+  // the block cannot see when the two resets fell at power-up, so it takes them as the system reset only after
+  // they have been held together for more than 256 cycles
   task automatic power_up();
     rst_n = 1'b0;
     rrst_n = 1'b0;
-    repeat (64) @(negedge clk);
+    repeat (POWER_UP_CYCLES) @(negedge clk);
     rrst_n = 1'b1;
     repeat (8) @(negedge clk);
     rst_n = 1'b1;
@@ -2111,7 +2230,7 @@ module creede_dsc_tb;
       ar_hold = 1'b1;
     if (stall == STALL_R)
       r_stall_after = 5;
-    if (stall == STALL_W || stall == STALL_SYSTEM)
+    if (stall == STALL_W || stall == STALL_SYSTEM || stall >= STALL_CORE_FIRST)
       r_hold = 1'b1;
     build_chunk(first[5].bytes, KIND_ANY);
     flush_all(1);
@@ -2120,7 +2239,7 @@ module creede_dsc_tb;
     wait_stimulus_done();
 
     // a spill whose B is held, for the case of the design review
-    if (stall == STALL_W) begin
+    if (stall == STALL_W || stall >= STALL_CORE_FIRST) begin
       b_hold = 1'b1;
       third = fresh_chunks(64, 64, 64);
       foreach (third[index])
@@ -2130,11 +2249,15 @@ module creede_dsc_tb;
       wait_stimulus_done();
     end
 
-    // the spill that the reset meets
-    if (stall == STALL_AW)
+    // the spill that the reset meets, with three W beats taken while its AW waits
+    if (stall == STALL_AW) begin
       aw_hold = 1'b1;
+      w_stall_after = 3;
+    end
     if (stall == STALL_W || stall == STALL_SYSTEM)
       w_stall_after = 6;
+    if (stall >= STALL_CORE_FIRST)
+      w_stall_after = 5;
     if (stall == STALL_B)
       b_hold = 1'b1;
     second = fresh_chunks(64, 64, 64);
@@ -2155,6 +2278,9 @@ module creede_dsc_tb;
         STALL_B: reached = b_queue.size() > 0 && b_queue[0].ready_edge < edge_count;
         STALL_AR: reached = axi_arvalid && ar_hold;
         STALL_R: reached = r_queue.size() > 0 && r_queue[0].beats == 5;
+        STALL_CORE_FIRST, STALL_REGISTER_FIRST:
+          reached = aw_queue.size() > 0 && aw_queue[0].accepted && aw_queue[0].beats == 5 && r_queue.size() > 0
+                    && b_queue.size() > 0;
         default: reached = aw_queue.size() > 0 && aw_queue[0].beats == 6 && r_queue.size() > 0;
       endcase
     end
@@ -2164,6 +2290,24 @@ module creede_dsc_tb;
     if (stall == STALL_SYSTEM) begin
       system_reset_pulse(80);
       axi_normal();
+    end else if (stall == STALL_CORE_FIRST) begin
+      assert_core_reset();
+      wait_cycles(axi_random.range(100, 200));
+      register_reset_pulse(axi_random.range(3, 10));
+      repeat (12) @(posedge rclk);
+      release_core_reset();
+      axi_normal();
+      wait_axi_quiet(3000);
+    end else if (stall == STALL_REGISTER_FIRST) begin
+      @(negedge rclk);
+      rrst_n = 1'b0;
+      wait_cycles(axi_random.range(100, 200));
+      core_reset_pulse(axi_random.range(8, 100));
+      wait_cycles(20);
+      @(negedge rclk);
+      rrst_n = 1'b1;
+      axi_normal();
+      wait_axi_quiet(3000);
     end else begin
       assert_core_reset();
       wait_cycles(60);
@@ -2172,25 +2316,38 @@ module creede_dsc_tb;
       wait_cycles(20);
       release_core_reset();
     end
+
+    // after resets that overlap without acting as the system reset, the next spill is a whole burst of its segment
+    if (stall >= STALL_CORE_FIRST) begin
+      wait_cycles(SWEEP_WAIT);
+      clear_stimulus();
+      plan_reset();
+      third = fresh_chunks(64, 64, 64);
+      foreach (third[index])
+        build_new(third[index].bytes);
+      flush_all(5);
+      separator(6);
+      wait_drained();
+      wait_axi_quiet(2000);
+      if (spill_log.size() != 0 || segment_log.size() != 0)
+        flag_error($sformatf("after the overlapping resets %0d spills and %0d far-end segments are unmatched",
+                             spill_log.size(), segment_log.size()));
+    end
   endtask
 
-  // a B held across rst_n keeps the master draining after the core is released, while a new segment closes
-  task automatic drain_after_release_case();
-    block_queue_t first;
-    block_queue_t second;
+  // a spill whose B is held, made from a fresh index
+  task automatic held_response_spill(int peer);
+    block_queue_t blocks;
     int waited;
-    longint spills_before;
     wait_cycles(SWEEP_WAIT);
     clear_stimulus();
     axi_normal();
     plan_reset();
-
-    // the spill whose B is held
     b_hold = 1'b1;
-    first = fresh_chunks(64, 64, 64);
-    foreach (first[index])
-      build_new(first[index].bytes);
-    flush_all(1);
+    blocks = fresh_chunks(64, 64, 64);
+    foreach (blocks[index])
+      build_new(blocks[index].bytes);
+    flush_all(peer);
     stimulus_idle(100);
     wait_stimulus_done();
     waited = 0;
@@ -2201,6 +2358,121 @@ module creede_dsc_tb;
     if (b_queue.size() != 1 || aw_queue.size() != 0)
       flag_error($sformatf("bench: %0d spills wait for W and %0d for B, one B was planned", aw_queue.size(),
                            b_queue.size()));
+  endtask
+
+  task automatic status_watch_start();
+    status_read_edge.delete();
+    status_read_bit.delete();
+    status_watch = 1'b1;
+    background_reads = 1'b1;
+  endtask
+
+  task automatic status_watch_stop();
+    background_reads = 1'b0;
+    wait_register_idle();
+    status_watch = 1'b0;
+  endtask
+
+  // STATUS reads whose whole sampling span lies between the two edges must show bit 0 high
+  function automatic int status_reads_high(longint from_edge, longint to_edge, string name);
+    int checked;
+    checked = 0;
+    foreach (status_read_edge[index])
+      if (status_read_edge[index] - STATUS_READ_SPAN >= from_edge && status_read_edge[index] <= to_edge) begin
+        checked++;
+        if (!status_read_bit[index])
+          flag_error($sformatf("STATUS bit 0 reads 0 at cycle %0d, %s", status_read_edge[index], name));
+      end
+    return checked;
+  endfunction
+
+  task automatic wait_drain_done(int limit);
+    int waited;
+    waited = 0;
+    while (drain_b_owed + drain_r_owed > 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (drain_b_owed + drain_r_owed > 0)
+      flag_error($sformatf("the drain still owes %0d B and %0d R bursts after %0d cycles", drain_b_owed, drain_r_owed,
+                           limit));
+  endtask
+
+  // STATUS bit 0 stays high through the shortest rst_n, three cycles, while a B is held, and through a second
+  // rst_n that falls from three cycles before to the edge that takes the last B of the drain before it
+  task automatic status_drain_cases();
+    longint first_fall;
+    longint second_fall;
+    longint last_response;
+    longint release_edge;
+    int checked;
+    for (int trial = 0; trial < 2; trial++) begin
+      held_response_spill(6);
+      status_watch_start();
+      wait_cycles(40 + 5 * trial);
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (3) @(negedge clk);
+      rst_n = 1'b1;
+      first_fall = reset_fall_edge;
+      wait_cycles(150);
+      b_hold = 1'b0;
+      wait_drain_done(200);
+      last_response = drain_end_edge;
+      wait_cycles(100);
+      status_watch_stop();
+      checked = status_reads_high(first_fall + 3, last_response, "while the drain of a short rst_n waits for B");
+      if (checked < 3)
+        flag_error($sformatf("bench: %0d STATUS reads fell inside the drain of the short rst_n", checked));
+    end
+
+    for (int lead = 0; lead < 4; lead++) begin
+      held_response_spill(7);
+      status_watch_start();
+      wait_cycles(40);
+      assert_core_reset();
+      wait_cycles(20);
+      first_fall = reset_fall_edge;
+      release_core_reset();
+      wait_cycles(100 + lead);
+      @(negedge clk);
+      if (lead == 0) begin
+        b_hold = 1'b0;
+        @(negedge clk);
+        rst_n = 1'b0;
+      end else begin
+        rst_n = 1'b0;
+        repeat (lead - 1) @(negedge clk);
+        b_hold = 1'b0;
+      end
+      wait_drain_done(100);
+      second_fall = reset_fall_edge;
+      last_response = drain_end_edge;
+      if (last_response - second_fall != lead)
+        flag_error($sformatf("bench: the last B was taken %0d cycles after rst_n fell, %0d were planned",
+                             last_response - second_fall, lead));
+      wait_cycles(40);
+      release_core_reset();
+      release_edge = take_from_edge - 2;
+      wait_cycles(100);
+      status_watch_stop();
+      if (second_fall + 1 <= last_response)
+        checked = status_reads_high(first_fall + 3, release_edge, "across a drain and the rst_n that follows it");
+      else
+        checked = status_reads_high(first_fall + 3, last_response, "during a drain after rst_n")
+                  + status_reads_high(second_fall + 3, release_edge, "during the rst_n that follows a drain");
+      if (checked < 3)
+        flag_error($sformatf("bench: %0d STATUS reads fell inside the drain and the second rst_n", checked));
+    end
+    wait_axi_quiet(1000);
+    register_expect(ADDRESS_STATUS, 32'h0000_0000, 32'h0000_0001);
+  endtask
+
+  // a B held across rst_n keeps the master draining after the core is released, while a new segment closes
+  task automatic drain_after_release_case();
+    block_queue_t second;
+    longint spills_before;
+    held_response_spill(1);
     spills_before = spill_bursts_total;
     core_reset_pulse(20);
     wait_cycles(SWEEP_WAIT);
@@ -2232,10 +2504,11 @@ module creede_dsc_tb;
 
   task automatic test_axi_reset();
     block_queue_t first;
-    watchdog_limit = edge_count + 26000;
-    for (int stall = STALL_AW; stall <= STALL_SYSTEM; stall++)
+    watchdog_limit = edge_count + 48000;
+    for (int stall = STALL_AW; stall <= STALL_REGISTER_FIRST; stall++)
       axi_reset_case(stall);
     drain_after_release_case();
+    status_drain_cases();
 
     // the master works after the resets
     wait_cycles(SWEEP_WAIT);
@@ -2433,6 +2706,97 @@ module creede_dsc_tb;
     separator(5);
   endtask
 
+  // the slave holds axi_wready high and takes the AW only in a cycle with a W beat, so a master that waits for
+  // axi_awready before its first W beat never spills
+  task automatic write_first_case();
+    block_queue_t first;
+    longint spills_before;
+    int waited;
+    wready_held = 1'b1;
+    awready_with_wvalid = 1'b1;
+    spills_before = spills_counted;
+    first = fresh_chunks(64, 64, 64);
+    foreach (first[index])
+      build_new(first[index].bytes);
+    flush_all(0);
+    separator(2);
+    wait_stimulus_done();
+    waited = 0;
+    while (spills_counted == spills_before && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (spills_counted == spills_before)
+      flag_error($sformatf("no spill completed in 2000 cycles while axi_awready rose only with axi_wvalid (%0d, %0d)",
+                           axi_awvalid, axi_wvalid));
+    wready_held = 1'b0;
+    awready_with_wvalid = 1'b0;
+    wait_axi_quiet(2000);
+
+    // the spilled segment comes back whole
+    build_reference(first[kept_chunk(first, 8, 40)].bytes);
+    flush_all(0);
+    separator(2);
+    stimulus_idle(200);
+    wait_stimulus_done();
+    wait_axi_quiet(2000);
+  endtask
+
+  // the slave takes all 16 W beats of a spill and raises axi_awready only long after axi_wlast, while the next
+  // segment closes, so the next spill's address waits behind the AW on the pins
+  task automatic late_address_case();
+    block_queue_t first;
+    block_queue_t second;
+    longint first_address;
+    longint second_address;
+    longint accepted_edge;
+    first_address = segment_address(8, 20'd0);
+    second_address = segment_address(9, 20'd0);
+    aw_hold = 1'b1;
+    first = fresh_chunks(64, 64, 64);
+    second = fresh_chunks(64, 64, 64);
+    foreach (first[index])
+      build_new(first[index].bytes);
+    flush_all(8);
+    foreach (second[index])
+      build_new(second[index].bytes);
+    flush_all(9);
+    separator(10);
+    wait_stimulus_done();
+    wait_cycles(60);
+    if (aw_shown == null || aw_shown.address != first_address || aw_shown.beats != 16 || aw_queue.size() != 0)
+      flag_error($sformatf("bench: the spill to %h did not send its 16 W beats while its AW waited", first_address));
+    aw_hold = 1'b0;
+    wait_axi_quiet(2000);
+
+    // both bursts accepted in order, the second as soon as the first is taken
+    if (!last_aw_edge.exists(first_address) || !last_aw_edge.exists(second_address)) begin
+      flag_error($sformatf("the spills to %h and %h were not both accepted", first_address, second_address));
+    end else begin
+      accepted_edge = last_aw_edge[first_address];
+      if (last_aw_edge[second_address] <= accepted_edge)
+        flag_error($sformatf("the spill AW to %h was accepted before the one to %h that waited on the pins",
+                             second_address, first_address));
+      else if (last_aw_edge[second_address] > accepted_edge + 2)
+        flag_error($sformatf("bench: the spill to %h was not waiting behind the AW to %h", second_address,
+                             first_address));
+    end
+
+    // both segments come back from DRAM whole
+    build_reference(first[kept_chunk(first, 8, 40)].bytes);
+    build_reference(first[kept_chunk(first, 41, 63)].bytes);
+    flush_all(8);
+    build_reference(second[kept_chunk(second, 8, 40)].bytes);
+    build_reference(second[kept_chunk(second, 41, 63)].bytes);
+    flush_all(9);
+    separator(10);
+    wait_drained();
+    wait_axi_quiet(2000);
+    if (spill_log.size() != 0 || segment_log.size() != 0)
+      flag_error($sformatf("after the late AW %0d spills and %0d far-end segments are unmatched", spill_log.size(),
+                           segment_log.size()));
+  endtask
+
   task automatic test_ready();
     block_queue_t first;
     block_queue_t sent [2];
@@ -2440,6 +2804,8 @@ module creede_dsc_tb;
     background_reads = 1'b1;
     wait_cycles(SWEEP_WAIT);
     plan_reset();
+    write_first_case();
+    late_address_case();
 
     // a refill waits for the B of its segment's spill
     b_hold = 1'b1;
@@ -2624,6 +2990,7 @@ module creede_dsc_tb;
     block_queue_t sent [4];
     block_queue_t segments;
     longint joined_edge;
+    longint requests_before;
     int refilled_hits;
     watchdog_limit = edge_count + 28000;
     background_reads = 1'b1;
@@ -2690,16 +3057,17 @@ module creede_dsc_tb;
     // on twelve of them join, and once the data has landed hits on four new segments look for a slot
     r_bursts_allowed = 0;
     refill_done_edge.delete();
+    requests_before = refill_requests_total;
     for (int segment = 0; segment < 4; segment++)
       for (int peer = 0; peer < 4; peer++) begin
-        build_chunk(sent[peer][64 * segment + 5].bytes, KIND_ANY);
+        build_chunk(sent[peer][kept_chunk(sent[peer], 64 * segment + 1, 64 * segment + 9)].bytes, KIND_ANY);
         flush_all(peer);
       end
     wait_drained();
     joined_edge = edge_count;
     for (int segment = 0; segment < 3; segment++)
       for (int peer = 0; peer < 4; peer++) begin
-        build_reference(sent[peer][64 * segment + 10].bytes);
+        build_reference(sent[peer][kept_chunk(sent[peer], 64 * segment + 10, 64 * segment + 19)].bytes);
         flush_all(peer);
       end
     separator(5);
@@ -2707,9 +3075,12 @@ module creede_dsc_tb;
     wait_cycles(30);
     r_bursts_allowed = -1;
     wait_axi_quiet(3000);
+    if (refill_requests_total - requests_before != 16)
+      flag_error($sformatf("%0d refills for sixteen parked segments and twelve hits that join them",
+                           refill_requests_total - requests_before));
     r_bursts_allowed = 0;
     for (int peer = 0; peer < 4; peer++) begin
-      build_chunk(sent[peer][64 * 4 + 5].bytes, KIND_ANY);
+      build_chunk(sent[peer][kept_chunk(sent[peer], 64 * 4 + 1, 64 * 4 + 9)].bytes, KIND_ANY);
       flush_all(peer);
     end
 
@@ -2717,7 +3088,7 @@ module creede_dsc_tb;
     for (int segment = 0; segment < 3; segment++)
       for (int peer = 0; peer < 4; peer++) begin
         byte_queue_t bytes;
-        bytes = sent[peer][64 * segment + 20].bytes;
+        bytes = sent[peer][kept_chunk(sent[peer], 64 * segment + 20, 64 * segment + 63)].bytes;
         if (refill_done_edge.exists(far_segment_of(peer, bytes)))
           build_reference(bytes);
         else
@@ -2728,8 +3099,8 @@ module creede_dsc_tb;
     wait_stimulus_done();
     if (edge_count + 20 >= joined_edge + DELAY - 8)
       flag_error("bench: the hits on the joined segments came after the joined hits left");
-    r_bursts_allowed = -1;
     wait_drained();
+    r_bursts_allowed = -1;
     wait_axi_quiet(3000);
 
     // sixteen parked hits on one segment and one on each of fifteen others, then only the first refill returns
@@ -2784,25 +3155,293 @@ module creede_dsc_tb;
     // a parked hit whose refill lands long before its egress leaves as a reference
     wait_stimulus_done();
     wait_axi_quiet(1000);
-    refilled_hits = 0;
+    refilled_hits = expect_refilled(0, 3);
+    wait_drained();
+    if (refilled_hits == 0)
+      flag_error("bench: no parked hit of the last case was refilled in time");
+    parked_verify_cases();
+    named_slot_case();
+  endtask
+
+  // expect a reference for every parked chunk of the peers whose refill has landed well before its egress
+  function automatic int expect_refilled(int first_peer, int last_peer);
+    int marked;
+    marked = 0;
     foreach (egress_queue[index]) begin
       chunk_record chunk;
       longint address;
       chunk = egress_queue[index];
-      if (chunk.end_kind == END_OPEN || chunk.length < MINIMUM_CHUNK || chunk.peer > 3)
+      if (chunk.end_kind == END_OPEN || chunk.length < MINIMUM_CHUNK || chunk.peer < first_peer
+          || chunk.peer > last_peer)
         continue;
       address = far_segment_of(chunk.peer, chunk.bytes);
       if (address < 0 || !refill_done_edge.exists(address))
         continue;
       if (chunk.start_edge + DELAY - edge_count > 200 && planned_set_load[chunk.fingerprint[8:0]] <= 4) begin
         chunk.expect_kind = KIND_REFERENCE;
-        refilled_hits++;
+        marked++;
       end
     end
+    return marked;
+  endfunction
 
+  task automatic wait_refill_request(longint requests_before);
+    int waited;
+    waited = 0;
+    while (refill_requests_total == requests_before && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (refill_requests_total == requests_before)
+      flag_error("no refill AR for a parked hit");
+  endtask
+
+  // a parked hit is verified once its refill lands, even when a lookup reads the open macros beside it
+  task automatic parked_verify_cases();
+    block_queue_t closed [6];
+    block_queue_t open;
+    int offsets [9];
+    int hit;
+    int verified;
+    longint requests_before;
+    longint address;
+    longint refill_span;
+    watchdog_limit = edge_count + 24000;
+    wait_axi_quiet(3000);
+    axi_normal();
+    core_reset_pulse(40);
+    wait_cycles(SWEEP_WAIT);
+    plan_reset();
+
+    // four closed segments for each of peers 1 to 5, more than the resident slots, and 20 chunks of peer 11 that
+    // stay in its open segment
+    for (int peer = 1; peer <= 5; peer++)
+      closed[peer] = fresh_chunks(256, 64, 64);
+    for (int segment = 0; segment < 4; segment++)
+      for (int peer = 1; peer <= 5; peer++) begin
+        for (int index = 64 * segment; index < 64 * segment + 64; index++)
+          build_new(closed[peer][index].bytes);
+        flush_all(peer);
+        throttle();
+      end
+    open = fresh_chunks(20, 64, 64);
+    foreach (open[index])
+      build_new(open[index].bytes);
+    flush_all(11);
+    separator(8);
     wait_drained();
-    if (refilled_hits == 0)
-      flag_error("bench: no parked hit of the last case was refilled in time");
+    wait_axi_quiet(3000);
+
+    // the edges from a refill's AR to its 16th R beat, timed on one parked hit
+    r_latency_min = 30;
+    r_latency_max = 30;
+    refill_done_edge.delete();
+    requests_before = refill_requests_total;
+    hit = kept_chunk(closed[1], 72, 104);
+    address = far_segment_of(1, closed[1][hit].bytes);
+    separator(8);
+    build_reference(closed[1][hit].bytes);
+    flush_all(1);
+    separator(8);
+    wait_refill_request(requests_before);
+    wait_cycles(100);
+    refill_span = 46;
+    if (refill_done_edge.exists(address))
+      refill_span = refill_done_edge[address] - last_ar_edge;
+    else
+      flag_error($sformatf("bench: the refill of %h that times the trials did not land", address));
+
+    // one parked hit, or two on one segment, and a lookup of an open-segment chunk decided a set number of cycles
+    // after the edge that takes the refill's 16th R beat
+    offsets = '{4, 5, 6, 7, 8, 6, 7, 8, 9};
+    foreach (offsets[trial]) begin
+      int peer;
+      int segment;
+      int lookup;
+      int idle;
+      longint landed;
+      peer = trial < 5 ? 1 + trial : trial - 3;
+      segment = trial < 5 ? 0 : 1;
+      hit = kept_chunk(closed[peer], 64 * segment + 8, 64 * segment + 40);
+      lookup = kept_chunk(open, trial, 19);
+      address = far_segment_of(peer, closed[peer][hit].bytes);
+      requests_before = refill_requests_total;
+      separator(8);
+      build_reference(closed[peer][hit].bytes);
+      flush_all(peer);
+      if (trial >= 5) begin
+        separator(8);
+        build_reference(closed[peer][kept_chunk(closed[peer], hit + 1, 64 * segment + 63)].bytes);
+        flush_all(peer);
+      end
+      separator(8);
+      wait_refill_request(requests_before);
+
+      // the lookup's last beat is on the pins 12 cycles before its decision
+      idle = int'(last_ar_edge + refill_span + offsets[trial] - 12 - 7 - (edge_count + 2));
+      if (idle < 0 || stimulus_queue.size() != 0)
+        flag_error($sformatf("bench: the lookup of trial %0d cannot be placed (%0d idle cycles)", trial, idle));
+      stimulus_idle(idle < 0 ? 0 : idle);
+      build_tag(KIND_REFERENCE, 64, 0);
+      build_raw(slice(open[lookup].bytes, 0, 56));
+      build_marker(200 + trial);
+      build_raw(slice(open[lookup].bytes, 56, 8));
+      flush_all(11);
+      separator(8);
+      wait_stimulus_done();
+      wait_cycles(40);
+      landed = refill_done_edge.exists(address) ? refill_done_edge[address] : -1;
+      if (marker_edge[200 + trial] + 12 != landed + offsets[trial])
+        flag_error($sformatf("bench: trial %0d decides its lookup at cycle %0d, the refill of %h landed at %0d",
+                             trial, marker_edge[200 + trial] + 12, address, landed));
+    end
+    wait_drained();
+
+    // parked hits of five peers among back-to-back lookups of open-segment chunks, with refills of varied latency
+    r_latency_min = 10;
+    r_latency_max = 60;
+    refill_done_edge.delete();
+    for (int round = 0; round < 2; round++) begin
+      for (int peer = 1; peer <= 5; peer++) begin
+        hit = kept_chunk(closed[peer], 64 * (round + 2) + stimulus_random.range(8, 40), 64 * (round + 2) + 63);
+        build_chunk(closed[peer][hit].bytes, KIND_ANY);
+        flush_all(peer);
+      end
+      for (int index = 0; index < 16; index++)
+        build_reference(open[stimulus_random.below(20)].bytes);
+      flush_all(11);
+    end
+    separator(8);
+    wait_stimulus_done();
+    wait_axi_quiet(2000);
+    verified = expect_refilled(1, 5);
+    if (verified != 10)
+      flag_error($sformatf("bench: %0d of the ten parked hits of the random case were refilled in time", verified));
+    wait_drained();
+  endtask
+
+  // every slot is taken, fifteen by refills that the fabric holds back and one by a segment whose data has just
+  // landed, with eight parked hits still to be verified against it. A hit on another segment decided then finds
+  // no slot and leaves as a literal, and the eight leave as references
+  task automatic named_slot_case();
+    block_queue_t closed [7];
+    int hit_peer [$];
+    int hit_segment [$];
+    int waiting [$];
+    int hit;
+    int waited;
+    longint requests_before;
+    longint waited_address;
+    longint landed;
+    longint decided;
+    watchdog_limit = edge_count + 32000;
+    wait_axi_quiet(3000);
+    axi_normal();
+    core_reset_pulse(40);
+    wait_cycles(SWEEP_WAIT);
+    plan_reset();
+
+    // five closed segments for each of peers 1 to 5 and one of peer 6, built round robin so that no insert meets
+    // a spill
+    for (int peer = 1; peer <= 6; peer++)
+      closed[peer] = fresh_chunks(peer == 6 ? 64 : 320, 64, 64);
+    for (int segment = 0; segment < 5; segment++)
+      for (int peer = 1; peer <= 5; peer++) begin
+        for (int index = 64 * segment; index < 64 * segment + 64; index++)
+          build_new(closed[peer][index].bytes);
+        flush_all(peer);
+        throttle();
+      end
+    foreach (closed[6][index])
+      build_new(closed[6][index].bytes);
+    flush_all(6);
+    separator(8);
+    wait_drained();
+    wait_axi_quiet(3000);
+    for (int segment = 0; segment < 5; segment++)
+      for (int peer = 1; peer <= 5; peer++)
+        if (segment > 0 || peer > 1) begin
+          hit_peer.push_back(peer);
+          hit_segment.push_back(segment);
+        end
+
+    // nine refills that land and are left unnamed move the round-robin pointer on, so the waited-on segment does
+    // not take the first slot
+    for (int index = 15; index < 24; index++) begin
+      build_reference(closed[hit_peer[index]][kept_chunk(closed[hit_peer[index]], 64 * hit_segment[index] + 1,
+                                                         64 * hit_segment[index] + 9)].bytes);
+      flush_all(hit_peer[index]);
+    end
+    separator(8);
+    wait_drained();
+    wait_axi_quiet(3000);
+
+    // sixteen parked hits take every slot, segment 0 of peer 1 first, and leave before any data returns
+    r_bursts_allowed = 0;
+    refill_done_edge.delete();
+    requests_before = refill_requests_total;
+    waited_address = segment_address(1, 20'd0);
+    build_chunk(closed[1][kept_chunk(closed[1], 1, 9)].bytes, KIND_LITERAL);
+    flush_all(1);
+    for (int index = 0; index < 15; index++) begin
+      build_chunk(closed[hit_peer[index]][kept_chunk(closed[hit_peer[index]], 64 * hit_segment[index] + 1,
+                                                     64 * hit_segment[index] + 9)].bytes, KIND_LITERAL);
+      flush_all(hit_peer[index]);
+    end
+    separator(8);
+    wait_drained();
+    if (r_queue.size() == 0 || r_queue[0].address != waited_address)
+      flag_error($sformatf("bench: the first refill outstanding is not the one to %h", waited_address));
+
+    // eight hits join the refill of segment 0 of peer 1
+    for (int index = 10; index < 64 && waiting.size() < 8; index++) begin
+      bit [63:0] fingerprint;
+      fingerprint = fingerprint_of(closed[1][index].bytes);
+      if (planned_set_load[fingerprint[8:0]] <= 4)
+        waiting.push_back(index);
+    end
+    foreach (waiting[index])
+      build_reference(closed[1][waiting[index]].bytes);
+    flush_all(1);
+    separator(8);
+    wait_stimulus_done();
+    wait_cycles(30);
+
+    // the refill returns all but its 16th beat, which is held until the hit on peer 6 is on the pins
+    r_bursts_allowed = 1;
+    r_stall_after = 15;
+    waited = 0;
+    while (!(r_queue.size() > 0 && r_queue[0].beats == 15) && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 400)
+      flag_error("bench: the first fifteen beats of the held refill did not arrive");
+    hit = kept_chunk(closed[6], 8, 63);
+    build_tag(KIND_LITERAL, 64, 0);
+    build_raw(slice(closed[6][hit].bytes, 0, 56));
+    build_marker(300);
+    build_raw(slice(closed[6][hit].bytes, 56, 8));
+    flush_all(6);
+    separator(8);
+    wait_marker(300);
+    wait_cycles(1);
+    r_stall_after = -1;
+    wait_stimulus_done();
+    wait_cycles(40);
+
+    // the hit is decided after the slot is resident and while some of the eight still wait
+    landed = refill_done_edge.exists(waited_address) ? refill_done_edge[waited_address] : -1;
+    decided = marker_edge[300] + 12;
+    if (decided < landed + 4 || decided > landed + 16)
+      flag_error($sformatf("bench: the hit on peer 6 is decided at cycle %0d, the refill of %h landed at %0d",
+                           decided, waited_address, landed));
+    wait_drained();
+    r_bursts_allowed = -1;
+    wait_axi_quiet(3000);
+    if (refill_requests_total - requests_before != 16)
+      flag_error($sformatf("%0d refills for sixteen slots, the hit that found none must not read",
+                           refill_requests_total - requests_before));
   endtask
 
   task automatic test_idle_peer();
@@ -2911,7 +3550,7 @@ module creede_dsc_tb;
     int polls;
     longint saved [8];
     bit [31:0] polls_seen [$];
-    watchdog_limit = edge_count + 14000;
+    watchdog_limit = edge_count + 18000;
     wait_cycles(SWEEP_WAIT);
 
     // identity, reset values, address decoding
@@ -2957,7 +3596,8 @@ module creede_dsc_tb;
       register_queue.push_back('{1'b0, ADDRESS_ID | 16'(index % 4), 32'd0, 0, 1'b1, BLOCK_ID, 32'hffff_ffff});
     wait_register_idle();
 
-    // traffic with known counts, with three error responses and two parks of which one is not verified in time
+    // traffic with known counts and three errors (a B, a refill burst with two bad beats and one whose
+    // axi_rlast comes early), and two parks of which one is not verified in time
     plan_reset();
     first = fresh_chunks(64, 64, 64);
     inject_bresp_error = 1'b1;
@@ -3067,6 +3707,23 @@ module creede_dsc_tb;
       flag_error("STATUS bit 3 stayed high after a snapshot that met rst_n");
     take_snapshot();
     expect_counters(0, 0, 0, 0, 0, 0, 0, 0);
+
+    // a B with an error, held across rst_n and taken by the drain after rst_n rises, counts nowhere
+    held_response_spill(3);
+    inject_bresp_error = 1'b1;
+    core_reset_pulse(20);
+    wait_cycles(50);
+    b_hold = 1'b0;
+    wait_drain_done(200);
+    if (drain_end_edge <= take_from_edge)
+      flag_error("bench: the held B was taken before rst_n rose");
+    wait_axi_quiet(2000);
+    if (spills_counted != 0 || axi_errors_counted != 0)
+      flag_error($sformatf("bench: the drain case made %0d spills and %0d errors, planned none", spills_counted,
+                           axi_errors_counted));
+    take_snapshot();
+    expect_counters(count_new + count_reference + count_literal_fingerprinted, count_new, count_reference,
+                    count_literal_fingerprinted, 0, spills_counted, refills_counted, axi_errors_counted);
   endtask
 
   task automatic test_vectors();
@@ -3561,6 +4218,9 @@ module creede_dsc_tb;
   // the next run of a list starts from a system reset and the bench's own defaults
   task automatic restart_bench();
     axi_normal();
+    wready_held = 1'b0;
+    awready_with_wvalid = 1'b0;
+    status_watch = 1'b0;
     background_reads = 1'b0;
     refill_forbidden = 1'b0;
     inject_bresp_error = 1'b0;
