@@ -327,19 +327,35 @@ synchronized into its domain by two flip-flops and applied synchronously,
 so the clocks must run while a reset is held. The sequencing rules are
 those of the interface specification:
 
-* At power-up both resets are asserted together. This is the system
-  reset, the fabric is taken to be in reset too, and the configuration
-  takes its reset values.
+* The two resets are the system reset while both are asserted only if
+  the later was asserted within 15 ``clk`` cycles of the earlier, or once
+  both have been asserted together for more than 128 ``clk`` cycles.
+  Resets asserted 16 or more ``clk`` cycles apart each act as they do
+  alone, whatever the other reset is doing, until their overlap exceeds
+  128 cycles. The system reset takes the fabric to be in reset too, so the
+  AXI master clears at once, and the configuration takes its reset values.
+  The top must meet this condition whenever it resets the fabric with the
+  block.
+* At power-up both resets are asserted together and held for at least 132
+  ``clk`` cycles with both clocks running, because the block cannot see
+  when they were asserted. Until then the AXI outputs are undefined, so the
+  fabric is held in reset at least as long. An overlap of two independent resets must
+  therefore stay shorter than 127 ``clk`` cycles, since a longer one can be
+  taken as the system reset and clear the AXI master at once. The counts
+  are taken after the reset synchronizers, so at the pins a separation or
+  overlap within one cycle of a bound can fall either way.
 * After ``rst_n`` rises, the first ingress beat taken is the one on the
-  pins at the third rising edge of ``clk``. The index is then swept for
-  256 cycles (``STATUS`` bit 1), and chunks decided meanwhile leave as
-  literals. After ``rrst_n`` rises, the first register request can be
-  raised at the third rising edge of ``rclk``.
+  pins at the third rising edge of ``clk``. The index is then swept, and
+  chunks decided before the sweep ends, while ``STATUS`` bit 1 is high,
+  leave as literals (design plan, section Index, gives the end of the
+  sweep). After ``rrst_n`` rises, the first register request served can
+  be on the pins at the third rising edge of ``rclk``.
 * ``rst_n`` alone resets the core while the register port runs on. The
   AXI master first drains, so the fabric must not be reset with it: it
-  must accept the outstanding W beats (sent with zero strobes) and return
-  every outstanding B and R response. ``STATUS`` bit 0 is high until the
-  drain and the reset are over.
+  must accept an AW that is on the pins and the W beats owed for every AW
+  put on the pins (sent with zero strobes), and return every outstanding
+  B and R response. ``STATUS`` bit 0 is high until the drain and the
+  reset are over.
 * A change of ``HIST_BASE`` or ``WINDOW_LOG2`` takes effect only through
   ``rst_n``: write the registers, wait until ``STATUS`` bit 2 is high, then
   hold ``rst_n`` for at least 8 ``clk`` cycles.

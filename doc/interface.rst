@@ -82,7 +82,7 @@ Ports
      - out
      - 40
      - ``clk``
-     - spill address
+     - spill address, bits 8:0 constant zero
    * - ``axi_awlen``, ``axi_awsize``, ``axi_awburst``
      - out
      - 8, 3, 2
@@ -112,7 +112,7 @@ Ports
      - out
      - 40
      - ``clk``
-     - refill address
+     - refill address, bits 8:0 constant zero
    * - ``axi_arlen``, ``axi_arsize``, ``axi_arburst``
      - out
      - 8, 3, 2
@@ -212,8 +212,9 @@ A chunk's decision is registered at most 12 cycles after the beat that
 holds its last byte is on the ingress pins, under any traffic on the AXI
 port and the register port. For a chunk that ends by a peer change after
 an idle gap, the bound holds for its provisional result, counted from its
-last byte; the result takes effect when the next beat of another peer
-arrives.
+last byte. The held result is committed as a decision registered 11 cycles
+after the next beat of another peer is on the ingress pins, and rules 4
+and 6 of the plan, the index sweep and the park space are judged then.
 
 The insert cutoff of rule 4 can be seen at the pins. Take a chunk whose
 first beat is on the ingress pins in cycle *t0* and whose last byte is on
@@ -232,8 +233,9 @@ responses come back in order. Every burst is 16 beats of 32 bytes (INCR,
 its fingerprints 4\ *j* to 4\ *j* + 3, fingerprint 4\ *j* + *i* in
 ``wdata[64i+63:64i]`` (and the same in ``rdata``).
 
-* A W beat is never sent before the AW of its burst has been accepted,
-  and ``axi_wlast`` is high on the 16th beat of each burst.
+* The W beats of a burst do not wait for ``axi_awready``. The first W beat
+  of a burst is on the pins at the earliest in the cycle after its AW
+  becomes valid, and ``axi_wlast`` is high on the 16th beat of each burst.
 * A refill AR of a segment is never sent before the B response of every
   spill of that segment that was sent earlier.
 * A spill AW is never sent to an address while a refill of that address
@@ -244,13 +246,15 @@ its fingerprints 4\ *j* to 4\ *j* + 3, fingerprint 4\ *j* + *i* in
   can fall for some cycles while the refill buffer is full.
 * At most four spill bursts wait for B, and at most four refill bursts
   wait for R.
-* A ``bresp`` or ``rresp`` other than OKAY, or ``axi_rlast`` on any beat
-  but the 16th, counts in ``AXI_ERRORS``. An error response still
-  completes its burst, and refill data with an error is used as returned
-  (a wrong fingerprint fails verification).
-* The port accepts nothing while the master is in reset. On ``rst_n``
-  alone the master drains as the plan says; on ``rst_n`` with ``rrst_n``
-  it clears at once.
+* ``AXI_ERRORS`` counts one for each B whose ``bresp`` is not OKAY, and
+  one for each refill burst in which any ``rresp`` is not OKAY or
+  ``axi_rlast`` is high before the 16th beat or low on it. A refill burst
+  always ends with its 16th R beat. An error response still completes its
+  burst, and refill data with an error is used as returned (a wrong
+  fingerprint fails verification).
+* The port accepts nothing while the master is in reset. On ``rst_n`` the
+  master drains as the order table below gives. The system reset clears it
+  at once.
 
 Register port
 =============
@@ -264,10 +268,12 @@ A transfer takes place in the ``rclk`` cycle in which ``reg_req`` and
 cycle. ``reg_ack`` is high for one cycle a transfer, at the earliest in
 the cycle after ``reg_req`` rises, and ``reg_rdata`` is valid in that
 cycle for a read (zero for a write). The next request can be raised in
-the cycle after the acknowledge. While ``rrst_n`` is asserted ``reg_ack``
-is low and no transfer takes place. Addresses are byte addresses of 32-bit
-registers; bits 1:0 are ignored. An unmapped address reads zero and
-ignores writes, and is acknowledged.
+the cycle after the acknowledge. ``reg_req`` may also stay high from one
+transfer to the next, with the next request's ``reg_we``, ``reg_addr``
+and ``reg_wdata`` from the cycle after the acknowledge. While ``rrst_n``
+is asserted ``reg_ack`` is low and no transfer takes place. Addresses are
+byte addresses of 32-bit registers; bits 1:0 are ignored. An unmapped
+address reads zero and ignores writes, and is acknowledged.
 
 Registers
 ---------
@@ -291,7 +297,8 @@ Registers
      - RO
      - 0x4
      - bit 0 core in reset (``rst_n`` asserted or AXI master draining);
-       bit 1 index sweep running; bit 2 configuration qualifier high
+       bit 1 index sweep pending or running (high from ``rst_n`` until the
+       sweep ends); bit 2 configuration qualifier high
        (the registers may be taken by the core); bit 3 snapshot busy
    * - 0x0008
      - ``HIST_BASE``
@@ -302,7 +309,8 @@ Registers
      - ``WINDOW_LOG2``
      - RW
      - 4
-     - bits 4:0, *W* = 2^value; a write above 16 stores 16
+     - bits 4:0, *W* = 2^value; a write whose 32-bit value is above 16
+       stores 16 (a write of 0x24 stores 16)
    * - 0x0010
      - ``SNAPSHOT``
      - WO
@@ -347,14 +355,20 @@ Registers
      - ``AXI_ERRORS``
      - RO
      - 0
-     - error responses and misplaced ``axi_rlast``
+     - B responses with an error, and refill bursts with an error or a
+       misplaced ``axi_rlast`` (see AXI port)
 
 Counters are 32 bits and wrap. They count in the ``clk`` domain from
-``rst_n`` and are read from the last snapshot. A snapshot takes a few
-``rclk`` cycles; ``STATUS`` bit 3 is high until the counter registers
-hold it. While the core is in reset a snapshot waits until the core
-leaves reset. The counter registers are cleared by ``rrst_n`` and hold
-their values across ``rst_n``.
+``rst_n`` and are read from the last snapshot. ``NEW``, ``REFERENCES`` and
+``LITERALS`` count a chunk when its first beat leaves. A chunk whose
+decision is registered after its first beat has left (a chunk ended by a
+peer change after a long idle gap) counts in ``LITERALS`` five cycles
+after its decision. B and R responses that a drain takes, also after
+``rst_n`` rises, are not counted. A snapshot takes a few ``rclk`` cycles;
+``STATUS`` bit 3 is high until the counter registers hold it. While the
+core is in reset a snapshot waits until the core leaves reset. The counter
+registers are cleared by ``rrst_n`` and hold their values across
+``rst_n``.
 
 ``HIST_BASE`` and ``WINDOW_LOG2`` reach the core only while the core is in
 reset. The qualifier rises four ``rclk`` cycles after the register port leaves
@@ -389,12 +403,21 @@ Order of requests that meet
      - An insert to a word that the spill has not read is refused (the
        chunk leaves as a literal). An insert to a word that it has read is
        made. The spill never reads a word of the new segment.
+   * - parked-hit verify read against lookup verify read or refill write
+     - The lookup's verify read, on the resident or the open macros, and
+       any refill beat waiting to be written go first. The parked read
+       waits, and its chunk leaves as a literal if it is not verified in
+       time. The design plan, section Park queue, gives the edges.
    * - two parked hits on one segment
      - One refill serves both. Each is verified on its own after the
-       refill, in park-entry order.
+       refill, lowest park entry first.
    * - two lookups of one fingerprint from two peers
      - A way hits only for its own peer, so each peer inserts and refers
        to its own copy.
+   * - ``SNAPSHOT`` write while a snapshot is under way
+     - One more snapshot follows the current one. ``STATUS`` bit 3 falls
+       when the counter registers hold a snapshot taken after the last
+       write.
    * - configuration write during traffic
      - The registers change at once; the core keeps its copies until the
        next ``rst_n``.
@@ -405,13 +428,33 @@ Order of requests that meet
      - Served normally. Configuration writes load into the core copies
        while the reset lasts. A snapshot waits for the end of the reset.
    * - ``rst_n`` during an AXI burst
-     - The master drains before it resets: outstanding W beats are sent
-       with zero strobes, B and R responses are taken and dropped, and no
-       new address is sent.
+     - The master drains before it resets. It sends no new address, holds
+       an AW that is on the pins valid until it is accepted, completes
+       every W burst whose AW it has put on the pins (the beats it no
+       longer holds with zero strobes), and takes and drops every
+       outstanding B and R response.
+   * - ``rst_n`` and ``rrst_n`` both asserted
+     - They are the system reset, while both are asserted, only if the
+       later was asserted within 15 ``clk`` cycles of the earlier, or once
+       both have been asserted together for more than 128 ``clk`` cycles.
+       The system reset clears the AXI master at once, with no drain, and
+       gives the configuration its reset values. Resets asserted 16 or
+       more ``clk`` cycles apart each act as they do alone, whatever the
+       other reset is doing, until their overlap exceeds 128 cycles.
    * - access in the first cycle after a reset ends
      - The synchronizers release the core two ``clk`` edges after
        ``rst_n`` rises. The first beat taken is the one on the pins at
        the third rising edge of ``clk`` after ``rst_n`` rises; beats
        before it are taken as idle. Likewise the first register request
-       served can be raised at the third rising edge of ``rclk`` after
-       ``rrst_n`` rises, and is acknowledged normally.
+       served can be on the pins at the third rising edge of ``rclk``
+       after ``rrst_n`` rises, and is acknowledged normally.
+
+Each reset is held low for at least three cycles of its own clock. At
+power-up both resets are asserted together and held for at least 132
+``clk`` cycles with both clocks running, because the block cannot see when
+they were asserted. Until then the AXI master's outputs are undefined, so
+the fabric must be held in reset at least as long. An overlap of two independent resets must stay shorter
+than 127 ``clk`` cycles, since a longer one can be taken as the system
+reset and clear the AXI master at once. The cycle counts of the system
+reset are taken after the reset synchronizers, so at the pins a separation
+or overlap within one cycle of a bound can fall either way.

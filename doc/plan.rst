@@ -252,10 +252,13 @@ edge 11), so other accesses never delay it and the bound of 12 cycles
 holds under contention too. The accesses that yield wait:
 
 * an insert write and the index sweep yield to index reads;
-* refill writes and parked-hit verify reads yield to lookup verify reads
-  on the resident macros, so a refill beat waits at most one cycle for
-  each lookup in its way, and R beats are held in a two-beat buffer
-  (``axi_rready`` falls when it is full);
+* refill writes yield to lookup verify reads on the resident macros, so a
+  refill beat waits at most one cycle for each lookup in its way, and R
+  beats are held in a two-beat buffer (``axi_rready`` falls when it is
+  full);
+* parked-hit verify reads yield to every lookup verify read, on the
+  resident or the open macros, and to refill beats waiting in the buffer
+  (see Park queue);
 * spill reads yield to lookup verify reads and insert writes on the open
   macros.
 
@@ -319,8 +322,8 @@ next sequence number with a fill count of zero.
 
 Way choice on insert, in order: a way whose tag and peer equal the chunk's
 (a stale or failed entry for the same fingerprint), the lowest invalid
-way, else the way that a 2-bit round-robin counter gives, which advances
-on every insert.
+way, else the way that a 2-bit round-robin counter gives, which is reset
+to 0 by ``rst_n`` and advances on every insert.
 
 Memories
 ========
@@ -350,9 +353,17 @@ Way *w* is held in two macros, ``u_index_w<w>_lo`` for sets 0 to 255 and
 ``u_index_w<w>_hi`` for sets 256 to 511, each at word ``set[7:0]``. A
 lookup reads the four macros of its half in one cycle.
 
-After ``rst_n`` is released the index writes zero (valid low) to all 256
-words of all eight macros in parallel, one word a cycle. Chunks decided
-during those 256 cycles leave as literals and are not inserted.
+After ``rst_n`` is released the index sweep writes zero (valid low) to
+the 256 words of all eight macros in parallel, one word in each cycle
+without an index read. It starts at edge *s*, the edge that takes the
+first ingress beat after ``rst_n`` rises (the third rising edge of
+``clk``), so with no lookup during it the last word is written at edge
+*s* + 255. Each lookup during the sweep delays its end by one cycle. A
+chunk decided at or before the edge of the last write leaves as a literal
+and is not inserted, and ``STATUS`` bit 1 is high until the sweep ends. A
+single chunk after an idle stream, whose own index read delays the end to
+*s* + 256, therefore leaves as a literal when it is decided at edge
+*s* + 256 and is decided normally from edge *s* + 257.
 
 Segments
 --------
@@ -445,14 +456,38 @@ A decision after the cutoff of rule 4 is a literal even when the hit is
 parkable, so it takes no park entry, refill or slot; the egress would drop
 its record and never free them. A parked hit holds its fingerprint,
 sequence number, offset and resident slot, and waits for the slot to
-become resident. Refill writes go ahead of parked-hit verify reads on the
-resident macros, and both yield to the lookup's verify read. Parked hits
-whose slot is resident are verified one at a time, when the resident
-macros are free, by a read of the slot word and a full compare. The
-egress takes the result when the chunk's decision is used and frees the
-entry then, verified or not, so every entry is freed about 1,024 cycles
-after it was taken at the latest. A verify read in flight for an entry
-that is freed is discarded.
+become resident.
+
+The resident macros serve one access a cycle. The lookup's verify read
+goes first, then the write of a refill beat waiting in the refill buffer,
+then a parked-hit verify read. The verify read data passes one registered
+select for both macro groups, so a parked read is granted only in a cycle
+with no lookup verify read at all, on the resident or the open macros,
+and only when no refill beat waits in the buffer.
+
+Take *r* as the edge that takes a refill's 16th R beat. The slot becomes
+resident at edge *r* + 3, one cycle later for each lookup verify read on
+the resident macros that holds up the writes of its last beats. Parked
+hits whose slot is resident are then verified one at a time, lowest park
+entry first, by a read of the slot word and a full compare. A request for
+the lowest entry that is valid, neither checked nor being read, and on a
+resident slot is registered at the end of any cycle in which no request is
+pending. It is granted in the first cycle that allows a parked read, the
+slot word is read at the edge that ends that cycle, and the compare result
+is registered at the next edge. Without contention the first entry's result
+is registered at edge *r* + 6 and each further entry's two cycles after
+the one before, and every cycle in which a grant is refused delays that
+entry and the ones after it by one cycle.
+
+The egress reads the entry of a parked chunk at edge *t0* + 1,021, where
+*t0* is the edge that loads the chunk's first beat into the ingress
+register, and frees it at edge *t0* + 1,022, verified or not. The chunk
+leaves as a reference only if the entry's result was registered by edge
+*t0* + 1,020 and it passes the check of rule 5. A result registered later
+is discarded, and so is a verify read in flight for an entry that is
+freed. A single parked hit with no other traffic therefore leaves as a
+reference when its refill's 16th R beat is taken by edge *t0* + 1,014, and
+as a literal when it is taken later.
 
 The depth ``PARK_DEPTH`` (16 to 48) is set from the first synthesis; the
 value in the RTL and the reason are given under Size.
@@ -542,18 +577,23 @@ its pin.
      - The core resets: chunker, lookup, index (swept after release),
        segment tags, history, park queue, decision queue, egress, counters
        and the delay line's valid bits. The AXI master first drains: it
-       issues no new address, completes every W burst whose address it
-       has sent (with ``axi_wstrb`` zero for data it no longer holds),
+       issues no new address, holds an AW that is on the pins valid until
+       it is accepted, completes every W burst whose AW it has put on the
+       pins (with ``axi_wstrb`` zero for data it no longer holds),
        accepts and drops every outstanding B and R response, and only
        then resets. The configuration copies keep their values and reload
        while the reset is held. The register port keeps working.
    * - ``rrst_n`` alone
      - The register port, configuration registers and the register side of
        the crossings reset. ``reg_ack`` stays low. The core runs on.
-   * - both together
-     - System and power-up reset. The fabric is taken to be in reset too,
-       so the AXI master clears its outstanding counts at once instead of
+   * - system reset
+     - Both resets asserted together under the condition that the
+       interface specification gives (section Order of requests that
+       meet), as at power-up. The fabric is taken to be in reset too, so
+       the AXI master clears its outstanding counts at once instead of
        draining, and the configuration copies take their reset values.
+       Two resets that do not meet the condition each act as they do
+       alone.
 
 Both clock trees are built by the flow. The tree builder gives the clock
 gates of ``clk`` a tree of their own and the ungated flip-flops another,
