@@ -5,21 +5,29 @@ ECO_SUMMARY := $(ECO_DIR)/reports/signoff_summary.txt
 ECO_VERDICTS := signoff check_macros check_cells check_floorplan scan_shift reset_sim clock_tree
 export ECO_DIR ECO_START
 
-.PHONY: eco-kit eco-final eco-verdicts eco-signoff eco-bad-macros $(addprefix eco-verdict-,$(ECO_VERDICTS))
+.PHONY: eco-kit eco-estimate eco-final eco-verdicts eco-signoff eco-bad-macros $(addprefix eco-verdict-,$(ECO_VERDICTS))
 
 eco-kit: $(ECO_DIR)/kit/banned_cells.tcl
 eco-final: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
 
-# the updated kit, from the installed platform's Liberty files, layer rc and extraction rules
-ECO_KIT_SOURCES := $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+# the updated kit, from the installed platform's Liberty files, layer rc and extraction rules, and the
+# flow's own layer rc
+ECO_KIT_SOURCES := $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules flow/kit_rules.tcl \
   $(wildcard $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_*.lib*))
 ECO_KIT := $(addprefix $(ECO_DIR)/kit/,banned_cells.tcl layer_rc.tcl rcx_patterns.rules)
 
 $(ECO_DIR)/kit.hash: eco/kit_update.py $(ECO_KIT_SOURCES) FORCE
 	$(hash_inputs)
 $(ECO_DIR)/kit/banned_cells.tcl: $(ECO_DIR)/kit.hash
-	python3 eco/kit_update.py $(PLATFORM_DIR) $(ECO_DIR)/kit
+	python3 eco/kit_update.py $(PLATFORM_DIR) flow/kit_rules.tcl $(ECO_DIR)/kit
 $(ECO_DIR)/kit/layer_rc.tcl $(ECO_DIR)/kit/rcx_patterns.rules: $(ECO_DIR)/kit/banned_cells.tcl ;
+
+# one net's placement estimate under the flow's layer rc and the updated kit's
+ESTIMATE_NET ?= u_axi_master.aw_load
+eco-estimate: $(ECO_DIR)/kit/banned_cells.tcl $(FLOW_DIR)/place.odb
+	mkdir -p $(ECO_DIR)/reports
+	ESTIMATE_DB=$(FLOW_DIR)/place.odb ESTIMATE_NET=$(ESTIMATE_NET) ECO_KIT_DIR=$(ECO_DIR)/kit \
+	  $(OPENROAD) eco/estimate_check.tcl > $(ECO_DIR)/reports/estimate_check.txt
 
 # a repair round on a routed database (eco/eco.tcl): repair on the start's extraction, a new route of
 # every signal net of the repaired database (eco/route.tcl), the mend of the last misses on the routed
