@@ -55,10 +55,10 @@ platform's in both, so it is unchanged too.
 One net
 =======
 
-``make eco-estimate`` (``eco/estimate_check.tcl``) times the placement
+``make eco-estimate`` (``eco/estimate_check.tcl``) reports the placement
 estimate of one net, ``u_axi_master.aw_load`` (an inverter driving three
 loads, among them the AW output clock gate), on ``build/flow/place.odb``
-of the RTL of this commit, under the flow's layer RC and then under the
+of 0d5d4c0 (``relayout-a``), under the flow's layer RC and then under the
 updated kit's. The ECO's repair round estimates new nets the same way
 (``estimate_parasitics -placement``) before it reads the extraction.
 
@@ -69,13 +69,13 @@ updated kit's. The ECO's repair round estimates new nets the same way
      - Wire capacitance (fF)
      - Against the frozen flow
    * - ``flow/kit_rules.tcl``
-     - 0.4186
+     - 0.2604
      -
    * - updated kit, ``eco/kit_update.py`` of feae221
-     - 0.4438
+     - 0.2760
      - +6.0%
    * - updated kit, ``eco/kit_update.py`` now
-     - 0.4688
+     - 0.2916
      - +12.0%
 
 The second row was made with the script of feae221 run from a copy under

@@ -23,7 +23,19 @@ owner of the top level.
 
 The block is not signed off at either level.
 
-The frozen block's final database is the repair round after routing
+The RTL now holds five functional repairs: a parked hit's verify read is
+granted only in a cycle with no lookup verify read, the W beats of a spill
+no longer wait for `axi_awready`, the two resets are the system reset only
+when they fall close together (interface specification, order table), the
+core-in-reset status crosses to `rclk` from a flip-flop of its own, and
+`axi_awaddr[8:0]` and `axi_araddr[8:0]` are constant zero. The frozen block
+is therefore laid out again from synthesis, inside the frozen outline, and
+its kit-update ECO follows; neither has been signed off yet
+(`runs/relayout-a.rst` gives the stages reached). The layout and sign-off
+figures below that name `signoff-l`, `eco-g` or earlier runs are of the RTL
+of feae221 and its layout, which this RTL replaces.
+
+On the RTL of feae221, the frozen block's final database was the repair round after routing
 (`make repair`, `runs/repair-h.rst`) on `route-e`'s routed database,
 followed by the mend (`eco/mend.sh`, `runs/mend-a.rst`): on the routed
 database's own extraction, the last hold misses get delay cells, slew
@@ -70,15 +82,18 @@ folder linked to the build cache so that no stage was rebuilt
   failed only on three pending rows under which nothing failed; they are
   removed.
 
-The ECO (`make eco-final`, `runs/eco-e.rst`) repaired the frozen
+On the RTL of feae221, the ECO (`make eco-final`, `runs/eco-e.rst`) repaired the frozen
 database on the updated extraction, routed every signal net again, and
 mended 21 hold misses at FF that the new route left with 87 delay cells
 and 4 buffers; that mend's route stopped three times on a pin without an
 access point (DRT-1231) and routed clean at the fourth and last attempt
-the stage allows.
+the stage allows. Its estimates of new nets then scaled the platform's
+layer RC rather than the flow's, which is mended since
+(`runs/kit-rc-a.rst`).
 `eco/kit_update.py` derives the updated kit (132 banned cells: every xp33
 cell and the SLVT flip-flops, latches and clock gates; capacitance +12% on
-M1 to M4 and +8% on M5 to M7 in the layer RC and the extraction rules)
+M1 to M4 and +8% on M5 to M7 in the extraction rules and in the layer RC
+that the flow uses, its fitted values of `flow/kit_rules.tcl` included)
 into `build/eco/kit`, and the repair round of `eco/` re-times, repairs,
 routes and mends a copy. The frozen block holds no banned cell, so the
 kit update needed no cell swap and no RTL or test patch. The ECO database
@@ -87,12 +102,12 @@ is what the hand-off views are built from (`make handoff`, read back with
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Stream rate | 8 bytes a cycle | 8.000 | `signoff-j`, 7a5c427 |
-| Stream delay | exactly 1,024 cycles | 1,024 on every beat | `signoff-j`, 7a5c427 |
-| Decision latency | at most 12 cycles | 12 | `signoff-j`, 7a5c427 |
-| Bench runs | all pass | 16 of 16 items | `signoff-j`, 7a5c427 |
-| Coverage | 90% of lines and branches | 100% of lines and branches, with two written exclusions | `signoff-j`, 7a5c427 |
-| Mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 19 of 20 (95%); 27 of 30 on `signoff-j` | `mutants-a`, 7781766 |
+| Stream rate | 8 bytes a cycle | 8.000 | `func-a`, 0d5d4c0 |
+| Stream delay | exactly 1,024 cycles | 1,024 on every beat | `func-a`, 0d5d4c0 |
+| Decision latency | at most 12 cycles | 12 | `func-a`, 0d5d4c0 |
+| Bench runs | all pass | 16 of 16 items | `func-a`, 0d5d4c0 |
+| Coverage | 90% of lines and branches | 100% of lines and branches, with one written exclusion | `func-a`, 0d5d4c0 |
+| Mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 19 of 20 (95%) | `func-a`, 0d5d4c0 |
 | Setup slack at SS, placed (ideal clocks) | within about 5% of 943 ps, and about 30 ps for the kit update | +24.0 ps, TNS 0 | `route-d` placement, 05f531b |
 | Setup and hold at global route (after repair) | met | setup -41.8 ps, hold +5.5 ps | `route-e`, 990bef1 |
 | Setup at SS, routed (sign-off extraction, 5% OCV) | met | +10.1 ps at SS (func), +204.7 ps (shift); +12.2 ps on `signoff-j` before the port register step, -39.0 ps on `signoff-e` before the repair round | `signoff-l`, bccfedb |
@@ -153,10 +168,12 @@ route, mend and final views ran through `make` at the scripts that
 7a5c427 holds (`runs/eco-e.rst`). Of the commits after 7a5c427, 7781766
 adds the bench run `retire_peers` (`runs/mutants-a.rst`), and bccfedb
 adds the port register step after the mend, which changes the frozen
-final database (`skew-c`) and so the start of the ECO; the release's
-databases are those of 7a5c427, and a release from bccfedb or later needs
-the ECO run again, a clean-clone `make signoff` and `signoff run
---release` at both levels.
+final database (`skew-c`) and so the start of the ECO, and 0d5d4c0 holds
+the functional repairs named under Status, which change the RTL and so
+every database. The release's databases are those of 7a5c427; a release
+from 0d5d4c0 or later needs the new layout, its ECO, a clean-clone `make
+signoff` and `signoff run --release` at both levels. The release's RTL has
+the faults that 0d5d4c0 repairs.
 The ECO needed no RTL or test patch.
 
 The earlier release 1.0 named `route-d` and `eco-b` (SIGNOFF FAIL at
@@ -174,10 +191,13 @@ The outline was frozen with the RTL of 0cdab98 (73,888 cells at
 | Die | 322.92 | 163.62 | 52,836.2 |
 | Core | 318.60 | 159.30 | 50,753.0 |
 
-Since the freeze the RTL has changed once (6ba0799), for design review rows
-15 and 16 and for the decision queue's read select, which missed setup by
-84 ps after routing in `route-a`. Synthesis now gives 75,845 cells and
-22,499 flip-flops, 52.33% of the frozen core.
+Since the freeze the RTL has changed twice: in 6ba0799, for design review
+rows 15 and 16 and for the decision queue's read select, which missed setup
+by 84 ps after routing in `route-a` (75,845 cells, 22,499 flip-flops,
+52.33% of the frozen core), and in the functional repairs named under
+Status, whose system reset condition adds 145 flip-flops of reset history.
+Synthesis now gives 76,203 cells and 22,645 flip-flops, 52.46% of the
+frozen core (`check_floorplan.py` on the scan database, `relayout-a`).
 
 The planned size of about 50,000 instances is not reached at any
 `PARK_DEPTH` from 16 to 48. The design plan, section Size, gives the figures
@@ -214,6 +234,7 @@ the ECO's configuration.
 | `make cts`, `groute`, `route`, `finish`, `gds` | clock trees and repair, global and detailed routing, the final views (the repair round's, below), GDS |
 | `make repair` | the repair round after routing on `route.odb` (`eco/`), whose final views are the chain's `final.odb`: useful skew on failing gated launches (a clock gate fed one buffer earlier) and captures (delay cells), design, setup and hold repair on parasitics extracted in a session of their own (`eco/extract.tcl`), a delay cell on each hold endpoint that repair leaves inside its margin, design repair, hold repair and design repair again, a new route of every signal net (`eco/route.tcl`), the mend of the last misses on the routed database's extraction with the changed nets routed again (`eco/mend.sh`, `runs/mend-a.rst`), the port register step's SLVT views for the clock buffers above late port registers (`eco/skew.sh`, `runs/skew-a.rst`), fill and the final views in `build/flow/repair` (`runs/repair-h.rst`) |
 | `make eco-final` | the kit-update ECO on the frozen `final.odb`: the updated kit derived by `eco/kit_update.py` into `build/eco/kit`, then the same repair round and mend with the banned cells swapped and the updated layer RC and extraction rules, to `build/eco/final.odb` and its GDS |
+| `make eco-estimate` | one net's placement estimate under the flow's layer RC and under the updated kit's (`eco/estimate_check.tcl`, `runs/kit-rc-a.rst`) |
 | `make layer-fit` | wire capacitance per layer fitted to the extracted loads of the final database's worst paths (`runs/layer-fit-a.rst`) |
 | `make handoff`, `handoff-check` | the hand-off views of a routed database (GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes), and their read-back in a fresh session against the port budgets |
 | `make signoff` | both levels from the same build: the frozen block (`make signoff-block`: the whole `signoff` run of `signoff/creede_dsc.toml` with its own `--out`, and the own checks) and then its kit-update ECO (`make eco-verdicts`: `signoff/creede_dsc_eco.toml`, the macro check against the frozen database and the own checks on the ECO's views), with one summary of verdicts |
@@ -235,7 +256,7 @@ measure, and each has been seen to fail on a bad input.
 | `scripts/check_floorplan.py` | the frozen outline, utilization, macro orientation and place, the 0.96 um gap in each column, halos, pin sides by interface, 16 chains (15 on `clk`, one on `rclk`), routing layers |
 | `scripts/check_cells.py` | SLVT share of instances, no xp33 cell, no SLVT flip-flop, latch or clock gate |
 | `scripts/scan_shift.py` (`make scan-shift`) | a pattern shifted through each of the 16 chains of a netlist in Icarus, out after exactly the chain's length with the chain's inversion, against the chain order that the clock tree stage writes (`cts_scan_chains.tsv`) |
-| `scripts/reset_sim.py` (`make reset-sim`) | a four-state Icarus run of a netlist from power-up with both resets, where no control output may be unknown after reset |
+| `scripts/reset_sim.py` (`make reset-sim`) | a four-state Icarus run of a netlist from power-up with both resets held 24 `rclk` cycles, where no control output may be unknown once the reset has acted: from `clk` edge 136, since from an unknown start the system reset needs both resets held for 128 cycles, and from `rclk` edge 8 |
 | `scripts/check_clock_tree.py` (`make clock-tree`) | insertion delay and spread of the clock arrivals at the flip-flops and SRAMs of each clock, at SS with extracted parasitics, against the targets of the design plan (section Clocks, resets and test) |
 | `make seq-wrap` | the sequence-number wrap of design review row 16 on the RTL in Verilator, with a wrapper bench (`tb/creede_dsc_deposit_tb.sv`) that deposits a peer's open segment near 2^20, which sign-off's bench may not do |
 | `scripts/fit_layer_caps.py` (`make layer-fit`) | the layer fit, which fails without enough nets that have both a load and a routed length |
@@ -247,6 +268,29 @@ The block is flat, so there is no flat timing script across levels.
 
 ## Open
 
+- The frozen block of this RTL is being laid out again, and its
+  kit-update ECO and both sign-off runs have not run
+  (`runs/relayout-a.rst`). The layout figures in the targets table are of
+  the RTL of feae221.
+- The system reset condition rests on a history of the two synchronized
+  resets: at power-up the flip-flops cannot tell when the resets fell, so
+  the block takes them as the system reset only after 128 `clk` cycles of
+  both, and until then the AXI outputs are undefined (the fabric must stay
+  in reset that long). For the same reason two independent resets that
+  overlap for more than 127 cycles are taken as the system reset, which
+  cuts a drain short. The four-state reset simulation judges the `clk`
+  outputs from edge 136 for this reason.
+- The bench cannot show the glitch that the core-in-reset status had,
+  because zero-delay simulation has none; its check of `STATUS` bit 0
+  through a drain's end passes on the RTL of feae221 too. The sign-off
+  crossing check judges the structure, and has not yet run on this RTL's
+  layout. Two further bench checks cannot fail on feae221 (a W beat
+  without its AW valid, a first W beat in the cycle its AW rises), since
+  that RTL never sent W before the AW handshake. The choice of the held
+  spill address over the request address is covered but no bench can
+  observe it, because the history starts no spill while one is held, so
+  the two are equal. The bench does not check that an AR stays unchanged
+  during a drain.
 - The clock tree spreads the `clk` arrivals over 121.8 ps (plan: 60 ps,
   `skew-c`), and 11 of 903 port registers sit over 47.15 ps from the mean
   at FF (`signoff-l`; none at SS or TT, where `signoff-j` had 85 at SS).
