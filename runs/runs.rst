@@ -500,6 +500,51 @@ routing overflow (share of tiles). Area is standard cells and macros.
      -
      - 0
      -
+   * - ``func-a``
+     - 0d5d4c0
+     - bench, coverage and mutants of the functional repairs: 16 of 16 bench items, 100% of lines and branches, 28 of 30 mutants
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``kit-rc-a``
+     - 3384e9b
+     - the kit update's estimates scaled from the flow's layer RC: one net's placement estimate +12.0% over the flow's (+6.0% with the script of feae221)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``place-g``
+     - 0d5d4c0
+     - detailed placement and repair
+     - +24.7
+     - 0
+     - not timed
+     - 1.52%
+     - not run
+     - 27,049
+   * - ``cts-i``
+     - 0d5d4c0
+     - clock tree and repair
+     - +26.8
+     - 0
+     - +7.8 ps
+     - not run
+     - not run
+     - 28,482
+   * - ``groute-f``
+     - 0d5d4c0
+     - global route and repair
+     - +10.9
+     - 0
+     - +5.0 ps
+     - 0
+     - not run
+     - 28,726
 
 Records
 =======
@@ -532,3 +577,6 @@ Records
 * ``mutants-a.rst``: the bench run ``retire_peers`` and the mutants it catches.
 * ``skew-a.rst``: the port register step after the mend, its trials and the frozen block's sign-off with it (with ``skew-b``, ``skew-c``, ``signoff-k`` and ``signoff-l``).
 * ``mend-c.rst``: the mend again with every pin of a stop recorded.
+* ``func-a.rst``: the functional repairs on the bench, coverage and mutants.
+* ``kit-rc-a.rst``: the kit update's layer RC scaled from the flow's own, with one net's estimate under both.
+* ``relayout-a.rst``: the frozen block laid out again on the repaired RTL (with ``place-g``, ``cts-i`` and ``groute-f``).

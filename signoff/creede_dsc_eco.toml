@@ -140,7 +140,7 @@ reason = "clk to rclk: the snapshot acknowledge, the index sweep and the core-in
 [[crossing]]
 scheme = "reset"
 from = ["rst_n_synced_reg"]
-reason = "the synchronized core reset joins the drain state in the core-in-reset status bit, which crosses to rclk through its own cdsc_sync"
+reason = "the synchronized core reset reaches rclk only through the core-in-reset status flip-flop, which crosses through its own cdsc_sync"
 
 [[crossing]]
 scheme = "qualified"
