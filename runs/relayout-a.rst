@@ -41,6 +41,18 @@ floorplan, over the bound of ``check_floorplan.py`` (``func-a``).
      - +5.0
      - 1,364 buffers on 162 nets for slew and fanout, 936 hold buffers;
        no slew pin over; 0 overflow, 21.9% of resources in use; 28,726 um2
+   * - detailed route (``route-f``), the repair round's timing of it on
+       its own extraction
+     - +8.7, 0
+     - -21.4 at FF (-12.8 at SS)
+     - 0 violations after 75 minutes (iteration 0: 47,753), peak 39.9 GB;
+       4 slew pins over, the worst 329.8 ps; 28,728 um2
+   * - repair round's repair (``repair-k``), on its estimate
+     - +35.3, 0
+     - +10.0
+     - 148 hold buffers, a delay cell on 4 endpoints within 10 ps, no
+       useful skew; 282 cells added, 1 removed, 10 resized, 25 threshold
+       swaps; 605 nets to route again
 
 The tree stage's port register step moved 4 port registers to leaves
 nearer the mean, and left 18 of 903 more than 47.2 ps from it on the
@@ -55,3 +67,12 @@ At global route the worst setup paths after repair are the refill address
 adder into ``refill_req_addr`` (+10.9 ps), ``axi_wready`` into the W
 channel's registers (+11.8 ps) and the open SRAMs' read data into
 ``dec_seq`` (+12.9 ps). ``groute-e`` left -10.5 ps on the SRAM read paths.
+
+The routed database's setup on extraction is +8.7 ps (``route-e``: -39.0
+ps): the worst paths are the window size into the slot retirement and the
+W hold register into ``axi_wdata``. Its hold misses are one input path
+(``axi_rdata[36]`` into ``r_data_reg[36]``, -21.4 ps at FF, -12.8 ps at
+SS) and two register paths at FF (-6.9 ps and -3.5 ps), which the round
+repairs before its route
+of every signal net (``eco/route.tcl``), the mend, the port register step
+and the final views.

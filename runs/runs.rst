@@ -545,6 +545,15 @@ routing overflow (share of tiles). Area is standard cells and macros.
      - 0
      - not run
      - 28,726
+   * - ``route-f``
+     - 0d5d4c0
+     - detailed route, timed on its extraction by the repair round
+     - +8.7
+     - 0
+     - -21.4 ps
+     - 0
+     - 0
+     - 28,728
 
 Records
 =======
@@ -579,4 +588,4 @@ Records
 * ``mend-c.rst``: the mend again with every pin of a stop recorded.
 * ``func-a.rst``: the functional repairs on the bench, coverage and mutants.
 * ``kit-rc-a.rst``: the kit update's layer RC scaled from the flow's own, with one net's estimate under both.
-* ``relayout-a.rst``: the frozen block laid out again on the repaired RTL (with ``place-g``, ``cts-i`` and ``groute-f``).
+* ``relayout-a.rst``: the frozen block laid out again on the repaired RTL (with ``place-g``, ``cts-i``, ``groute-f``, ``route-f`` and ``repair-k``).

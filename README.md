@@ -35,6 +35,14 @@ its kit-update ECO follows; neither has been signed off yet
 figures below that name `signoff-l`, `eco-g` or earlier runs are of the RTL
 of feae221 and its layout, which this RTL replaces.
 
+The new layout has been routed without a violation (`route-f`); on its own
+extraction setup is met at SS (+8.7 ps) and hold misses at FF on three
+endpoints (-21.4 ps), which the repair round (`repair-k`) repairs ahead of
+its route, mend, port register step and final views. The tree's `clk`
+arrivals spread over 114.6 ps at global route, with 18 of 903 port
+registers over the skew limit on the placement estimate (`groute-e`: 153.7
+ps and 68).
+
 On the RTL of feae221, the frozen block's final database was the repair round after routing
 (`make repair`, `runs/repair-h.rst`) on `route-e`'s routed database,
 followed by the mend (`eco/mend.sh`, `runs/mend-a.rst`): on the routed
