@@ -76,3 +76,8 @@ SS) and two register paths at FF (-6.9 ps and -3.5 ps), which the round
 repairs before its route
 of every signal net (``eco/route.tcl``), the mend, the port register step
 and the final views.
+
+``runs/relayout-a/route.png`` is the routed database
+(``make build/flow/reports/route.png``, reduced as ``make picture`` does).
+The logic sits below the north macro row as on ``route-e``, with the
+delay-line and index macros west and the segment store east.
