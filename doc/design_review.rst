@@ -130,8 +130,9 @@ Faults
        responses that the fabric, itself in reset, never sends, so the
        core stays in reset.
      - critical
-     - When both resets are asserted together, the master clears its
-       outstanding counts at once instead of draining.
+     - When both resets are asserted together (the system reset condition
+       of the interface specification), the master clears its outstanding
+       counts at once instead of draining.
      - ``axi_reset``, ``config``
    * - 13
      - A wrapping beat stamp comes round during a long idle gap inside a

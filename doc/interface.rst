@@ -376,7 +376,7 @@ reset, so the reset values are offered to the core at its next reset. A
 configuration write lowers it in the cycle of the write, and it rises
 again four cycles later. To change them, write the registers, wait until ``STATUS`` bit 2 is
 high, then assert ``rst_n`` for at least 8 ``clk`` cycles (the system
-reset, both resets together, gives the reset values).
+reset gives the reset values).
 
 Order of requests that meet
 ===========================
