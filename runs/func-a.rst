@@ -67,3 +67,8 @@ project's bound of 52.5% (``check_floorplan.py``), and its registered
 decision gave one cycle of system reset at the start of every overlap,
 which the overlap cases found; the history is now 128 cycles and the
 decision is taken in the cycle the overlap starts (52.46%).
+
+``make seq-wrap`` (design review row 16, outside sign-off) passes on
+0d5d4c0 (10,655 cycles, 649 chunks), and ``make bad-seq-wrap`` still
+fails on the RTL of eb9a2a2 for the wrap (a reference to a slot that
+holds other bytes, 5 errors).

@@ -135,7 +135,7 @@ is what the hand-off views are built from (`make handoff`, read back with
 | Banned cells of the kit update | none | none | `check_cells.py` on `skew-c` (`signoff-l`), bccfedb |
 | Macros | 18, R0, north row, 0.96 um apart in a column | met | `check_floorplan.py` on `skew-c` (`signoff-l`), bccfedb |
 | Scan shift, four-state reset (own) | every chain, no unknown control output | pass | `signoff-l`, bccfedb |
-| Sequence wrap, review row 16 (own) | no hit on the previous pass | pass | `make seq-wrap`, b5b3cd2 |
+| Sequence wrap, review row 16 (own) | no hit on the previous pass | pass (and fails on the RTL of eb9a2a2) | `make seq-wrap`, `make bad-seq-wrap`, 0d5d4c0 (`func-a`) |
 | ECO: banned cells | none | none of 89,679 cells (`check_cells.py`) | `eco-e` (`eco-g`), 0fb1c3c |
 | ECO: outline, pins, pin order, logic of the frozen block | kept | kept (`[frozen]` passes) | `eco-g`, 7a5c427 |
 | ECO: macro places and orientations | those of the frozen block | kept (`check_macros.py`) | `eco-e` (`eco-g`), 0fb1c3c |
