@@ -81,3 +81,9 @@ and the final views.
 (``make build/flow/reports/route.png``, reduced as ``make picture`` does).
 The logic sits below the north macro row as on ``route-e``, with the
 delay-line and index macros west and the segment store east.
+
+The own checks on ``route-f``'s netlist (``write_verilog`` of
+``route.odb``, with ``make scan-shift reset-sim NETLIST=...``) pass: every
+pattern leaves each of the 16 chains (375 to 1,485 flip-flops, 22,645 in
+all) after exactly its length, and no control output is unknown from
+``clk`` edge 136 with both resets held 24 ``rclk`` cycles.
