@@ -87,3 +87,9 @@ The own checks on ``route-f``'s netlist (``write_verilog`` of
 pattern leaves each of the 16 chains (375 to 1,485 flip-flops, 22,645 in
 all) after exactly its length, and no control output is unknown from
 ``clk`` edge 136 with both resets held 24 ``rclk`` cycles.
+
+The round's route of every signal net (``eco/route.tcl``) on
+``repair-k``'s database was in its first optimization iteration (47,894
+violations after iteration 0, as on ``route-f``) when it was stopped
+unfinished. The mend, the port register step, the final views and both
+sign-off runs have not run on this RTL.
