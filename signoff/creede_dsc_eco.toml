@@ -138,11 +138,6 @@ from = ["u_regs.snapshot_acknowledge_reg", "sweep_active_reg", "core_in_reset_re
 reason = "clk to rclk: the snapshot acknowledge, the index sweep and the core-in-reset status (core reset or AXI drain), each a flip-flop of its own through its own two-flop cdsc_sync"
 
 [[crossing]]
-scheme = "reset"
-from = ["rst_n_synced_reg"]
-reason = "the synchronized core reset reaches rclk only through the core-in-reset status flip-flop, which crosses through its own cdsc_sync"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_regs.held_hist_base[*]_reg", "u_regs.held_window_log2[*]_reg"]
 to = ["cfg_hist_base[*]_reg", "cfg_window_log2[*]_reg"]
