@@ -88,8 +88,119 @@ pattern leaves each of the 16 chains (375 to 1,485 flip-flops, 22,645 in
 all) after exactly its length, and no control output is unknown from
 ``clk`` edge 136 with both resets held 24 ``rclk`` cycles.
 
-The round's route of every signal net (``eco/route.tcl``) on
-``repair-k``'s database was in its first optimization iteration (47,894
-violations after iteration 0, as on ``route-f``) when it was stopped
-unfinished. The mend, the port register step, the final views and both
-sign-off runs have not run on this RTL.
+The repair round
+================
+
+``make repair`` with 8 threads ran the rest of the round on ``repair-k``'s
+database: its route of every signal net, the mend, the port register step
+and the final views. Figures are from each stage's own log and reports
+(``build/flow/repair``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Other
+   * - the round's route of every signal net (``eco/route.tcl``)
+     -
+     -
+     - 0 violations after 88.5 minutes (47,894, 7,747 and then fewer
+       each iteration), peak 39.4 GB
+   * - its extraction, before the mend (``mend-d``)
+     - +6.1 (an output path)
+     - -1.4 on 2 inputs; +0.4 on register paths, +1.1 at SRAM writes
+     - no failing setup endpoint at any corner
+   * - the mend (``mend-d``), on that extraction and the new nets' estimate
+     - +6.1
+     - +5.2
+     - no SLVT swap; 4 buffers on 3 nets for slew; a delay cell
+       (``HB1xp67``) on 13 endpoints within 5 ps; 17 changed cells, 33
+       changed nets and 701 nets around them routed again
+   * - the port register step (``skew-d``), by its own count on the mended
+       database's extraction
+     - +11.0
+     - +4.9
+     - 54 clock buffers swapped to SLVT, 10 refused; port registers over
+       47.15 ps from the mean: 118 to 5 at SS, 86 to 5 at TT, 86 to 7 at
+       FF (latest +51.7 ps at SS)
+   * - final views (``eco/finish.tcl``), on the round's extraction
+     - +2.7 (``axi_wdata[83]``)
+     - +2.7 (an input)
+     - 89,850 cells, 3,180 of them SLVT (3.54%)
+
+The mend's first attempt stopped 15 minutes into its detailed route on a
+pin without an access point (``u_egress.g_lane[4].entry[459]_reg/SE``,
+DRT-1231); the second, with that pin's net destroyed too, routed clean
+after 40 minutes (2,908 violations after iteration 0), peak 40.9 GB. The
+round took 3 hours 45 minutes from its route to the final views.
+
+The port register step's refusals are the register tree's string from
+``clkbuf_leaf_494_clk_regs`` up to the root (``clkbuf_0_clk_regs``): each
+swap there makes a max check of ``u_axi_master.r_data_reg[232]`` or
+``[202]`` fail. The late port registers left are all in
+``u_axi_master.r_data_reg``, on the east side of the tree.
+
+Sign-off of the new frozen block
+================================
+
+``signoff-m`` (``make signoff-block SIGNOFF_FLAGS=--record`` with 8
+threads, after the round): SIGNOFF FAIL, 26 checks passed. The crossings
+check failed on the reset entry of ``rst_n_synced_reg``, which matches no
+crossing any more: since 0d5d4c0 the synchronized core reset reaches
+``rclk`` only through ``core_in_reset_reg``, which the synchroniser entry
+names. The entry is removed from both configurations.
+
+``signoff-n`` (the same command at a7131a1, which removes it; verdict
+lines in ``runs/relayout-a/signoff_lines.txt``): SIGNOFF OPEN, 27 checks
+passed, open: clocks. The crossings check passes (9 of 9 items). The
+record check wrote the figures to ``runs/signoff.csv`` (``--record``) and
+did not compare them. Every figure below is the same in both runs.
+
+Timing on sign-off's extraction (``signoff-n``, 5% OCV):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +11.2
+     - +115.2
+     - +156.9
+     - +13.6
+     - +11.8
+     - +4.9
+   * - shift
+     - +203.3
+     - +387.8
+     - +487.7
+     - +13.6
+     - +11.8
+     - +4.9
+
+The clocks check stays open under its pending row: 5 of 903 port
+registers over 47.15 ps from the mean at SS (worst
+``u_axi_master.r_data_reg[236]`` at +51.7 ps), 5 at TT (+50.3 ps) and 7
+at FF (+50.5 ps); ``signoff-l`` on the old layout had 11 at FF and none
+at SS or TT. IR drop 2.01% on VDD and 1.91% on VSS, no slew pin over;
+routing, DRC, LVS, equivalence, the gate-level runs, bench, coverage and
+mutants pass.
+
+Own checks on the final database: floorplan, cells (SLVT 3.54% of 89,850
+cells, no banned cell), scan shift and the four-state reset pass. The
+clock tree check fails on the spread: ``clk`` arrivals at 22,270
+flip-flops spread over 94.2 ps with 433.0 ps of insertion (``signoff-l``:
+121.8 ps and 429.7 ps), against the plan's 60 ps and 460 ps; the SRAM
+clocks lie from 80.0 ps before to 3.7 ps before the flip-flops' mean.
+
+``runs/relayout-a/final.png`` is the final database
+(``make build/flow/reports/final.png``, reduced as ``make picture`` does).
+
+The kit-update ECO has not run on this frozen database.

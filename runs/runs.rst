@@ -554,6 +554,51 @@ routing overflow (share of tiles). Area is standard cells and macros.
      - 0
      - 0
      - 28,728
+   * - ``repair-k``
+     - 0d5d4c0
+     - the repair round's repair on ``route-f``'s extraction (282 cells added) and its route of every signal net: 0 violations after 88.5 minutes
+     - +35.3 on the estimate, +6.1 on the routed extraction
+     - 0
+     - +10.0 ps on the estimate, -1.4 ps on the routed extraction (2 inputs)
+     - 0
+     - 0
+     -
+   * - ``mend-d``
+     - 0d5d4c0
+     - the mend: 13 delay cells, 4 buffers; stopped once on a pin without an access point, routed at the second attempt
+     - +6.1
+     - 0
+     - +5.2 ps on the estimate
+     -
+     - 0
+     -
+   * - ``skew-d``
+     - 0d5d4c0
+     - the port register step in three sweeps, fill, final views, GDS: 54 swaps, 10 refused; port registers over 118 to 5 at SS
+     - +11.0 on the step's own timing
+     - 0
+     - +4.9 ps at FF
+     -
+     -
+     - 28,758
+   * - ``signoff-m``
+     - 9b1d3f7
+     - ``make signoff-block`` on ``skew-d``: SIGNOFF FAIL, 26 passed; failed: crossings (a reset entry that matches no crossing); open: clocks
+     - +11.2
+     - 0
+     - +4.9 ps at FF
+     -
+     - 0
+     - 28,758
+   * - ``signoff-n``
+     - a7131a1
+     - ``make signoff-block`` on ``skew-d``: SIGNOFF OPEN, 27 passed; open: clocks (5, 5 and 7 of 903 port registers at SS, TT and FF); own clock tree check fails (spread 94.2 ps)
+     - +11.2
+     - 0
+     - +4.9 ps at FF, +13.6 ps at SS
+     -
+     - 0
+     - 28,758
 
 Records
 =======
@@ -588,4 +633,4 @@ Records
 * ``mend-c.rst``: the mend again with every pin of a stop recorded.
 * ``func-a.rst``: the functional repairs on the bench, coverage and mutants.
 * ``kit-rc-a.rst``: the kit update's layer RC scaled from the flow's own, with one net's estimate under both.
-* ``relayout-a.rst``: the frozen block laid out again on the repaired RTL (with ``place-g``, ``cts-i``, ``groute-f``, ``route-f`` and ``repair-k``).
+* ``relayout-a.rst``: the frozen block laid out again on the repaired RTL (with ``place-g``, ``cts-i``, ``groute-f``, ``route-f``, ``repair-k``, ``mend-d``, ``skew-d``, ``signoff-m`` and ``signoff-n``).

@@ -11,7 +11,7 @@ History segments spill to and refill from DRAM over a 256-bit AXI4 port. The
 block holds 18 SRAM macros (two `fakeram_256x128` for the delay line, sixteen
 `fakeram_256x64` for the index and the segment store).
 
-![routed block (repair-j with its mend; the port register step after it changes no wire), macro row along the north edge](runs/mend-a/final.png)
+![final database of the layout of 0d5d4c0 (relayout-a: the repair round with its mend and port register step), macro row along the north edge](runs/relayout-a/final.png)
 
 The specification is in `doc/plan.rst` (function, pipeline, memories, size,
 clocking, floorplan and power grid) and `doc/interface.rst` (ports,
@@ -29,50 +29,48 @@ no longer wait for `axi_awready`, the two resets are the system reset only
 when they fall close together (interface specification, order table), the
 core-in-reset status crosses to `rclk` from a flip-flop of its own, and
 `axi_awaddr[8:0]` and `axi_araddr[8:0]` are constant zero. The frozen block
-is therefore laid out again from synthesis, inside the frozen outline, and
-its kit-update ECO follows; neither has been signed off yet
-(`runs/relayout-a.rst` gives the stages reached). The layout and sign-off
-figures below that name `signoff-l`, `eco-g` or earlier runs are of the RTL
-of feae221 and its layout, which this RTL replaces.
+is therefore laid out again from synthesis, inside the frozen outline
+(`runs/relayout-a.rst`), and its kit-update ECO follows. The ECO has not
+yet run on the new frozen database, and neither level has run from a
+clean clone.
 
-The new layout has been routed without a violation (`route-f`); on its own
-extraction setup is met at SS (+8.7 ps) and hold misses at FF on three
-endpoints (-21.4 ps), which the repair round (`repair-k`) repairs ahead of
-its route, mend, port register step and final views. The tree's `clk`
-arrivals spread over 114.6 ps at global route, with 18 of 903 port
-registers over the skew limit on the placement estimate (`groute-e`: 153.7
-ps and 68).
+The new frozen block (`signoff-n`: `make signoff-block` with 8 threads in
+the working tree of a7131a1, with the build cache, after `make repair`
+had built the final database through `make` with 8 threads) gives SIGNOFF
+OPEN, 27 checks passed. Setup and hold are met at every corner in both
+modes (setup +11.2 ps at SS in func and +203.3 ps in shift, hold +4.9 ps
+at FF and +13.6 ps at SS); routing, DRC, LVS, IR drop (2.01%), slew, the
+bench, coverage, mutants, gate-level runs, equivalence, crossings and the
+SDC checks pass, and the record check wrote the figures (`--record`)
+without comparing them. Open: 5 of 903 port registers over the skew limit
+at SS, 5 at TT and 7 at FF, worst +51.7 ps (clocks, under its pending
+row). The project's own clock check fails on the spread of the `clk`
+arrivals (94.2 ps against 60 ps). The run before it, `signoff-m`, failed
+the crossings check on a reset entry that matches no crossing since the
+core-in-reset status is registered; a7131a1 removes it.
 
-On the RTL of feae221, the frozen block's final database was the repair round after routing
-(`make repair`, `runs/repair-h.rst`) on `route-e`'s routed database,
+The frozen block's final database is the repair round after routing
+(`make repair`, `runs/repair-h.rst`) on the routed database,
 followed by the mend (`eco/mend.sh`, `runs/mend-a.rst`): on the routed
 database's own extraction, the last hold misses get delay cells, slew
 misses a buffer and setup misses the SLVT view of their cells, and only
-the changed nets and their neighbours are routed again. On `repair-j`
-the mend put a delay cell on 8 endpoints and one buffer, and routed clean
-in its second attempt (`mend-a`). Since bccfedb the port register step
+the changed nets and their neighbours are routed again. On the new layout
+the mend put a delay cell on 13 endpoints and 4 buffers on 3 nets, and
+routed clean in its second attempt (`mend-d`). The port register step
 follows the mend (`eco/skew.sh`, `runs/skew-a.rst`): on the mended
 database's own extraction, one corner a session, the clock buffers above
 late port registers take their SLVT view, which changes no wire, and
-`eco/finish.tcl` applies them before fill. On `mend-a`'s database it kept
-61 swaps (`skew-c`).
+`eco/finish.tcl` applies them before fill. On the new layout it kept 54
+swaps and took the port registers over the limit from 118 to 5 at SS
+(`skew-d`).
 
-The frozen block at bccfedb (`signoff-l`: `make signoff-block` with 8
-threads in the working tree of bccfedb, with the build cache, so that only
-the port register step, the finish stage and the GDS ran; not yet from a
-clean clone) gives SIGNOFF OPEN, 27 checks passed. Setup and hold are met
-at every corner in both modes (setup +10.1 ps at SS, hold +2.6 ps at SS
-and +3.7 ps at FF); routing, DRC, LVS, IR drop, slew, the bench,
-coverage, mutants, gate-level runs, equivalence and the SDC checks pass,
-and the record check wrote the figures (`--record`) without comparing
-them. Open: 11 of 903 port registers over the skew limit at FF, none at
-SS or TT (clocks, under its pending row; 85, 53 and 49 on `signoff-j`).
-The project's own clock check fails on the spread of the `clk` arrivals
-(121.8 ps against 60 ps).
+On the layout of feae221's RTL, the frozen block at bccfedb (`signoff-l`)
+gave SIGNOFF OPEN with 11 of 903 port registers over at FF, setup +10.1
+ps at SS and hold +2.6 ps at SS, and a `clk` spread of 121.8 ps.
 
-The kit-update ECO has not yet run on that frozen database: `make
-eco-final` at bccfedb builds a new one from it, and the figures below are
-of the ECO on the frozen database of 7a5c427 (before the port register
+The kit-update ECO has not yet run on the new frozen database: `make
+eco-final` builds it, and the ECO figures below are of the ECO on the
+frozen database of 7a5c427 (RTL of feae221, before the port register
 step). `make signoff` from a clean clone of 7a5c427, with the build
 folder linked to the build cache so that no stage was rebuilt
 (`runs/signoff-j.rst`), gave SIGNOFF OPEN at both levels:
@@ -116,25 +114,25 @@ is what the hand-off views are built from (`make handoff`, read back with
 | Bench runs | all pass | 16 of 16 items | `func-a`, 0d5d4c0 |
 | Coverage | 90% of lines and branches | 100% of lines and branches, with one written exclusion | `func-a`, 0d5d4c0 |
 | Mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 19 of 20 (95%) | `func-a`, 0d5d4c0 |
-| Setup slack at SS, placed (ideal clocks) | within about 5% of 943 ps, and about 30 ps for the kit update | +24.0 ps, TNS 0 | `route-d` placement, 05f531b |
-| Setup and hold at global route (after repair) | met | setup -41.8 ps, hold +5.5 ps | `route-e`, 990bef1 |
-| Setup at SS, routed (sign-off extraction, 5% OCV) | met | +10.1 ps at SS (func), +204.7 ps (shift); +12.2 ps on `signoff-j` before the port register step, -39.0 ps on `signoff-e` before the repair round | `signoff-l`, bccfedb |
-| Hold at FF and SS, both modes, routed | met | +2.6 ps at SS, +3.7 ps at FF, in both modes (+13.0 ps and +3.2 ps on `signoff-j`; -0.5 ps on `signoff-g`, before the mend) | `signoff-l`, bccfedb |
-| Routing violations | none | none | `mend-a`; `signoff-l`, bccfedb |
-| Slew | Liberty's limit of 320 ps | no pin over (1 on `signoff-e`, 14 on `route-d`, 155 on `route-c`) | `signoff-l`, bccfedb |
-| Port buffers | every port | every port | `signoff-l`, bccfedb |
-| Port register skew | within 5% of the period (47.15 ps) of the mean arrival | 11 of 903 over at FF, worst +48.1 ps, none at SS or TT (85, 53 and 49 on `signoff-j`, worst +63.7 ps) | `signoff-l`, bccfedb |
-| Clock slew at registers, TT | at most 60 ps | no pin over | `signoff-l`, bccfedb |
-| Clock insertion and spread (design plan) | `clk` at most 460 ps and 60 ps | 429.7 ps, 121.8 ps (443.4 ps and 135.5 ps on `mend-a`) | `make clock-tree` on `skew-c` (`signoff-l`), bccfedb |
-| Static IR drop | at most 3% | 2.04% (estimate: SRAM power from the specification) | `signoff-l`, bccfedb |
-| Equivalence, synthesized and RTL to routed | every register | every register | `signoff-l`, bccfedb |
-| DRC, LVS, gate-level bench | pass | pass | `signoff-l`, bccfedb |
-| Utilization at the floorplan | 52% | 52.33% | `route-d` placement, 05f531b |
-| Outline | 2:1, fixed at RTL freeze | core 318.60 x 159.30 um | `route-d`, 05f531b |
-| SLVT share | at most 32% of instances | 3.76% of 89,337 cells (3.69% on `mend-a`) | `check_cells.py` on `skew-c` (`signoff-l`), bccfedb |
-| Banned cells of the kit update | none | none | `check_cells.py` on `skew-c` (`signoff-l`), bccfedb |
-| Macros | 18, R0, north row, 0.96 um apart in a column | met | `check_floorplan.py` on `skew-c` (`signoff-l`), bccfedb |
-| Scan shift, four-state reset (own) | every chain, no unknown control output | pass | `signoff-l`, bccfedb |
+| Setup slack at SS, placed (ideal clocks) | within about 5% of 943 ps, and about 30 ps for the kit update | +24.7 ps, TNS 0 | `place-g` (`relayout-a`), 0d5d4c0 |
+| Setup and hold at global route (after repair) | met | setup +10.9 ps, hold +5.0 ps | `groute-f` (`relayout-a`), 0d5d4c0 |
+| Setup at SS, routed (sign-off extraction, 5% OCV) | met | +11.2 ps at SS (func), +203.3 ps (shift); +8.7 ps on `route-f` before the repair round | `signoff-n`, a7131a1 |
+| Hold at FF and SS, both modes, routed | met | +4.9 ps at FF, +13.6 ps at SS, in both modes (-21.4 ps at FF on `route-f`, before the repair round) | `signoff-n`, a7131a1 |
+| Routing violations | none | none | `mend-d`; `signoff-n`, a7131a1 |
+| Slew | Liberty's limit of 320 ps | no pin over (4 on `route-f`) | `signoff-n`, a7131a1 |
+| Port buffers | every port | every port | `signoff-n`, a7131a1 |
+| Port register skew | within 5% of the period (47.15 ps) of the mean arrival | 5 of 903 over at SS, 5 at TT, 7 at FF, worst +51.7 ps (118 at SS before the port register step, `skew-d`) | `signoff-n`, a7131a1 |
+| Clock slew at registers, TT | at most 60 ps | no pin over | `signoff-n`, a7131a1 |
+| Clock insertion and spread (design plan) | `clk` at most 460 ps and 60 ps | 433.0 ps, 94.2 ps | `make clock-tree` on `skew-d` (`signoff-n`), a7131a1 |
+| Static IR drop | at most 3% | 2.01% (estimate: SRAM power from the specification) | `signoff-n`, a7131a1 |
+| Equivalence, synthesized and RTL to routed | every register | every register | `signoff-n`, a7131a1 |
+| DRC, LVS, gate-level bench | pass | pass | `signoff-n`, a7131a1 |
+| Utilization at the floorplan | 52% | 52.46% | `relayout-a` scan database, 0d5d4c0 |
+| Outline | 2:1, fixed at RTL freeze | core 318.60 x 159.30 um | `check_floorplan.py` on `skew-d` (`signoff-n`), a7131a1 |
+| SLVT share | at most 32% of instances | 3.54% of 89,850 cells | `check_cells.py` on `skew-d` (`signoff-n`), a7131a1 |
+| Banned cells of the kit update | none | none | `check_cells.py` on `skew-d` (`signoff-n`), a7131a1 |
+| Macros | 18, R0, north row, 0.96 um apart in a column | met | `check_floorplan.py` on `skew-d` (`signoff-n`), a7131a1 |
+| Scan shift, four-state reset (own) | every chain, no unknown control output | pass | `signoff-n`, a7131a1 |
 | Sequence wrap, review row 16 (own) | no hit on the previous pass | pass (and fails on the RTL of eb9a2a2) | `make seq-wrap`, `make bad-seq-wrap`, 0d5d4c0 (`func-a`) |
 | ECO: banned cells | none | none of 89,679 cells (`check_cells.py`) | `eco-e` (`eco-g`), 0fb1c3c |
 | ECO: outline, pins, pin order, logic of the frozen block | kept | kept (`[frozen]` passes) | `eco-g`, 7a5c427 |
@@ -148,7 +146,9 @@ is what the hand-off views are built from (`make handoff`, read back with
 | ECO: static IR drop | at most 3% | 2.07% (estimate: SRAM power from the specification) | `eco-g`, 7a5c427 |
 | ECO: SLVT share | at most 32% | 3.77% of 89,679 cells | `eco-e` (`eco-g`), 0fb1c3c |
 
-Slack figures on paths through the SRAMs rest on their typical-only timing
+The rows marked ECO are of the kit-update ECO on the frozen database of
+7a5c427 (RTL of feae221); the ECO has not run on the new layout. Slack
+figures on paths through the SRAMs rest on their typical-only timing
 views, with a 10% derate, and are estimates.
 
 ## Release 1.0
@@ -171,7 +171,7 @@ The run rebuilt no stage: the clone's build folder was linked to the
 build cache, and every stage's inputs had the same content as those of
 the cached databases, so `make` took them as its own. How each database
 was made is in its run record; the frozen repair step of `repair-j` ran
-with 4 threads where `make` uses 8 (see Open), and the ECO's repair,
+with 4 threads where `make` uses 8, and the ECO's repair,
 route, mend and final views ran through `make` at the scripts that
 7a5c427 holds (`runs/eco-e.rst`). Of the commits after 7a5c427, 7781766
 adds the bench run `retire_peers` (`runs/mutants-a.rst`), and bccfedb
@@ -179,8 +179,9 @@ adds the port register step after the mend, which changes the frozen
 final database (`skew-c`) and so the start of the ECO, and 0d5d4c0 holds
 the functional repairs named under Status, which change the RTL and so
 every database. The release's databases are those of 7a5c427; a release
-from 0d5d4c0 or later needs the new layout, its ECO, a clean-clone `make
-signoff` and `signoff run --release` at both levels. The release's RTL has
+from 0d5d4c0 or later needs the ECO of the new layout (whose frozen
+level is `signoff-n`), a clean-clone `make signoff` and `signoff run
+--release` at both levels. The release's RTL has
 the faults that 0d5d4c0 repairs.
 The ECO needed no RTL or test patch.
 
@@ -276,10 +277,12 @@ The block is flat, so there is no flat timing script across levels.
 
 ## Open
 
-- The frozen block of this RTL is being laid out again, and its
-  kit-update ECO and both sign-off runs have not run
-  (`runs/relayout-a.rst`). The layout figures in the targets table are of
-  the RTL of feae221.
+- The kit-update ECO has not run on the new frozen database (`make
+  eco-final`, about 4.5 hours), and `make signoff` of both levels from a
+  clean clone has not run on this RTL. The frozen level's figures are of
+  `make signoff-block` in the working tree with the build cache
+  (`signoff-n`, `runs/relayout-a.rst`); the ECO rows of the targets table
+  are of the RTL of feae221.
 - The system reset condition rests on a history of the two synchronized
   resets: at power-up the flip-flops cannot tell when the resets fell, so
   the block takes them as the system reset only after 128 `clk` cycles of
@@ -291,56 +294,54 @@ The block is flat, so there is no flat timing script across levels.
 - The bench cannot show the glitch that the core-in-reset status had,
   because zero-delay simulation has none; its check of `STATUS` bit 0
   through a drain's end passes on the RTL of feae221 too. The sign-off
-  crossing check judges the structure, and has not yet run on this RTL's
-  layout. Two further bench checks cannot fail on feae221 (a W beat
+  crossing check judges the structure, and passes on this RTL's layout
+  (`signoff-n`). Two further bench checks cannot fail on feae221 (a W beat
   without its AW valid, a first W beat in the cycle its AW rises), since
   that RTL never sent W before the AW handshake. The choice of the held
   spill address over the request address is covered but no bench can
   observe it, because the history starts no spill while one is held, so
   the two are equal. The bench does not check that an AR stays unchanged
   during a drain.
-- The clock tree spreads the `clk` arrivals over 121.8 ps (plan: 60 ps,
-  `skew-c`), and 11 of 903 port registers sit over 47.15 ps from the mean
-  at FF (`signoff-l`; none at SS or TT, where `signoff-j` had 85 at SS).
-  The late ones hang on east leaves of the register tree whose parents
-  arrive late. The tree stage moves port registers to leaves near the
-  mean within 40 um (51 moved); the port register step after the mend
-  (`runs/skew-a.rst`) gives the buffers above late ones their SLVT view,
-  but refuses the swaps nearest the root: they take the scan path from
-  `u_egress.stage2_data[62]` to `dec_offset[2]/SI` under 2 ps of hold at
-  SS, and advancing that capture clock takes the SRAM read paths into
-  `dec_offset` under 10 ps of setup. The next step is to run it before
-  the mend's hold step, so that a delay cell on that pin is routed with
-  the mend's other changes. Earlier trials: `cts-h` (`runs/cts-h.rst`),
-  which feeds late parents from higher up, took the count on the estimate
-  from 68 to 24 and widened the spread by 8 ps, and has not been routed;
-  `mend-b` (`runs/mend-b.rst`) fed the late leaves from the net above
-  their parent on the routed database and, routed, made them later (127
-  over, hold -65.8 ps at FF), so it is not in the flow.
-- The port register step spends setup and hold room: at SS setup fell
-  from +12.2 ps to +10.1 ps and hold from +13.0 ps to +2.6 ps (a scan
-  path), against the design plan's 30 ps of setup for the kit update. Its
-  floors are 10 ps of setup and 2 ps of hold on its own timing, which
-  matched sign-off's (`signoff-l`).
-- The kit-update ECO has not run on the frozen database of bccfedb. A
-  trial of the port register step on `eco-e`'s mended database left 38 of
-  903 port registers over at SS, 36 at TT and 48 at FF (177, 124 and 74
-  before it): the ECO's tree, with the updated rules, is later in its east
+- The clock tree spreads the `clk` arrivals over 94.2 ps (plan: 60 ps,
+  `skew-d`), and 5 of 903 port registers sit over 47.15 ps from the mean
+  at SS, 5 at TT and 7 at FF (`signoff-n`). The late ones are R data
+  registers of `u_axi_master` on east leaves of the register tree whose
+  parents arrive late. The tree stage moves port registers to leaves near
+  the mean within 40 um; the port register step after the mend
+  (`runs/skew-a.rst`) gives the buffers above late ones their SLVT view
+  (118 to 5 at SS), but refuses the string from
+  `clkbuf_leaf_494_clk_regs` up to the root, whose swaps each make a max
+  check of `u_axi_master.r_data_reg[232]` or `[202]` fail. On the layout
+  of feae221's RTL the refusals were held by a scan path's hold instead
+  (`signoff-l`). Earlier trials: `cts-h` (`runs/cts-h.rst`), which feeds
+  late parents from higher up, took the count on the estimate from 68 to
+  24 and widened the spread by 8 ps, and has not been routed; `mend-b`
+  (`runs/mend-b.rst`) fed the late leaves from the net above their parent
+  on the routed database and, routed, made them later (127 over, hold
+  -65.8 ps at FF), so it is not in the flow.
+- The port register step spends setup room: on the new layout it took
+  setup at SS from +12.6 ps to +11.0 ps by its own count (sign-off: +11.2
+  ps), against the design plan's 30 ps of setup for the kit update. Its
+  floors are 10 ps of setup and 2 ps of hold on its own timing.
+- At the ECO level of feae221's RTL, a trial of the port register step on
+  `eco-e`'s mended database left 38 of 903 port registers over at SS, 36
+  at TT and 48 at FF (177, 124 and 74 before it): the ECO's tree, with the updated rules, is later in its east
   half than the SLVT views give back, and its setup (+8.3 ps) refuses the
   swaps near the root.
-- The repair round routes every signal net again (70 minutes, 38.7 GB),
-  clock nets too: routes that kept the unchanged wires did not close
+- The repair round routes every signal net again, clock nets too (88.5
+  minutes, 39.4 GB on the new layout): routes that kept the unchanged wires did not close
   (`runs/repair-c.rst`, `runs/repair-h.rst`). The new clock wires moved
   capture clocks by about 20 ps at the ECO level (`eco-d`), which the
   repair's estimate could not see. Keeping the clock nets' wires in that
   route is not tried; it changes the frozen round's route and so its
-  result. Its cached result was made with 4 threads for the repair step
-  and 8 for the route; `make` runs both with 8.
+  result. On the new layout every stage of the round ran through `make`
+  with 8 threads.
 - The mend routes the changed nets and the nets on cells within 1.08 um
   of them, and runs again when the router stops on a pin without an
   access point (DRT-1231), destroying that pin's net too, up to four
-  attempts. On the frozen block (9 cells) it routed clean at the second
-  attempt; at the ECO level (91 cells, 4,376 nets, `eco-e`) it needed all
+  attempts. On the frozen block it routed clean at the second attempt,
+  with 9 cells on `repair-j` and with 17 cells and 734 nets on the new
+  layout (`mend-d`, 1 hour 27 minutes); at the ECO level (91 cells, 4,376 nets, `eco-e`) it needed all
   four, each stop on a flip-flop pin in the router's first or third
   iteration, and took 2 hours 54 minutes. A fifth such pin would stop
   `make`, and the stage does not find such pins before the route. It now
