@@ -203,4 +203,20 @@ clocks lie from 80.0 ps before to 3.7 ps before the flip-flops' mean.
 ``runs/relayout-a/final.png`` is the final database
 (``make build/flow/reports/final.png``, reduced as ``make picture`` does).
 
-The kit-update ECO has not run on this frozen database.
+The kit-update ECO on this frozen database
+==========================================
+
+Only the ECO's first stage ran (``eco-h``: ``make build/eco/repaired.odb``
+with 8 threads, about 10 minutes, on the kit that ``eco/kit_update.py`` of
+6e54a50 derived). Re-timed with the updated kit on its own extraction,
+the new frozen database misses setup at SS by 19.3 ps (TNS -138.3 ps; the
+worst paths are ``axi_wdata[83]``, ``[108]`` and ``[82]`` to their ports
+and the segment store's read select into ``u_park_queue.entry_verified``
+and ``dec_seq``), and holds +3.9 ps at its worst corner (``eco-g`` on the
+old layout:
+-20.2 ps of setup). On its estimate after the stage: setup +27.3 ps, hold
++10.0 ps; 261 cells added, 4 removed, 54 resized, 124 swapped in
+threshold voltage alone, 27 moved, one clock gate clocked one buffer
+earlier and one delayed for useful skew; 721 nets to route again. No
+banned cell was found. The route of every signal net, the mend, the port
+register step, the final views and the ECO's sign-off have not run.

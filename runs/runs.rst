@@ -599,6 +599,15 @@ routing overflow (share of tiles). Area is standard cells and macros.
      -
      - 0
      - 28,758
+   * - ``eco-h``
+     - 73f5993
+     - the kit-update ECO's repair on ``skew-d``'s final database (261 cells added, 721 nets to route); no later stage ran
+     - -19.3 re-timed with the updated kit, +27.3 on the estimate after repair
+     - -138.3 re-timed, 0 after
+     - +3.9 ps re-timed, +10.0 ps after
+     -
+     -
+     - 28,784
 
 Records
 =======
@@ -633,4 +642,4 @@ Records
 * ``mend-c.rst``: the mend again with every pin of a stop recorded.
 * ``func-a.rst``: the functional repairs on the bench, coverage and mutants.
 * ``kit-rc-a.rst``: the kit update's layer RC scaled from the flow's own, with one net's estimate under both.
-* ``relayout-a.rst``: the frozen block laid out again on the repaired RTL (with ``place-g``, ``cts-i``, ``groute-f``, ``route-f``, ``repair-k``, ``mend-d``, ``skew-d``, ``signoff-m`` and ``signoff-n``).
+* ``relayout-a.rst``: the frozen block laid out again on the repaired RTL (with ``place-g``, ``cts-i``, ``groute-f``, ``route-f``, ``repair-k``, ``mend-d``, ``skew-d``, ``signoff-m``, ``signoff-n`` and ``eco-h``).

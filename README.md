@@ -31,8 +31,8 @@ core-in-reset status crosses to `rclk` from a flip-flop of its own, and
 `axi_awaddr[8:0]` and `axi_araddr[8:0]` are constant zero. The frozen block
 is therefore laid out again from synthesis, inside the frozen outline
 (`runs/relayout-a.rst`), and its kit-update ECO follows. The ECO has not
-yet run on the new frozen database, and neither level has run from a
-clean clone.
+yet run past its repair step on the new frozen database (`eco-h`), and
+neither level has run from a clean clone.
 
 The new frozen block (`signoff-n`: `make signoff-block` with 8 threads in
 the working tree of a7131a1, with the build cache, after `make repair`
@@ -277,8 +277,11 @@ The block is flat, so there is no flat timing script across levels.
 
 ## Open
 
-- The kit-update ECO has not run on the new frozen database (`make
-  eco-final`, about 4.5 hours), and `make signoff` of both levels from a
+- The kit-update ECO has run only its repair step on the new frozen
+  database (`eco-h`: setup -19.3 ps at SS re-timed with the updated kit,
+  +27.3 ps on the estimate after repair); its route, mend, port register
+  step, final views and sign-off have not run (`make eco-final`, about 4
+  more hours), and `make signoff` of both levels from a
   clean clone has not run on this RTL. The frozen level's figures are of
   `make signoff-block` in the working tree with the build cache
   (`signoff-n`, `runs/relayout-a.rst`); the ECO rows of the targets table
