@@ -29,9 +29,9 @@ Faults
        to data that the far end never received. After power-up the same
        words read as unknown.
      - critical
-     - The index is swept invalid in 256 cycles after ``rst_n``. Chunks
-       decided during the sweep leave as literals, and an open-slot hit
-       needs its offset below the fill count.
+     - The index is swept invalid after ``rst_n`` (design plan, section
+       Index). Chunks decided during the sweep leave as literals, and an
+       open-slot hit needs its offset below the fill count.
      - ``reset_resend``, four-state reset simulation
    * - 2
      - A spill has its address and 6 of its 16 W beats accepted, a refill
@@ -41,9 +41,9 @@ Faults
        every later refill.
      - critical
      - The AXI master drains before it resets. It sends no new address,
-       completes every W burst whose address was accepted with
-       ``axi_wstrb`` zero, and accepts and drops every B and R. No W beat
-       is sent ahead of its address.
+       completes every W burst whose AW it has put on the pins, with
+       ``axi_wstrb`` zero for data it no longer holds, and accepts and
+       drops every B and R. No W beat is sent before its AW is valid.
      - ``axi_reset``, with each channel stalled in mid-burst
    * - 3
      - Peer 3 inserts a chunk and peer 5 later sends the same bytes. The
