@@ -88,24 +88,28 @@ module creede_dsc (
   // system reset
   // both resets are the system reset only if the later came within
   // SYSTEM_WINDOW cycles of the earlier, so that a reset of one domain keeps
-  // its own effect while the other is held. the flops cannot tell when the
-  // resets fell at power-up, so both held for SYSTEM_HOLD cycles count too
+  // its own effect while the other is held: the resets are apart when the
+  // one held alone in the cycle before both were had been held for all of
+  // the last SYSTEM_WINDOW cycles. the flops cannot tell when the resets fell
+  // at power-up, so both held for SYSTEM_HOLD cycles count too
   localparam int SYSTEM_WINDOW = 16;
   localparam int SYSTEM_HOLD = 128;
 
+  logic                     reg_held;
   logic                     both_reset;
-  logic                     lone_reset;
-  logic [SYSTEM_WINDOW-1:0] lone_history;
+  logic [SYSTEM_WINDOW-1:0] core_history;
+  logic [SYSTEM_WINDOW-1:0] reg_history;
   logic [SYSTEM_HOLD-1:0]   both_history;
   logic                     resets_apart;
   logic                     apart;
 
-  assign both_reset = core_reset && (scan_mode ? !rrst_n : !rrst_n_core_synced);
-  assign lone_reset = core_reset != !rrst_n_core_synced;
-  assign apart = both_history[0] ? resets_apart : &lone_history;
+  assign reg_held = scan_mode ? !rrst_n : !rrst_n_core_synced;
+  assign both_reset = core_reset && reg_held;
+  assign apart = both_history[0] ? resets_apart : &core_history || &reg_history;
 
   always_ff @(posedge clk) begin
-    lone_history <= {lone_history[SYSTEM_WINDOW-2:0], lone_reset};
+    core_history <= {core_history[SYSTEM_WINDOW-2:0], core_reset};
+    reg_history <= {reg_history[SYSTEM_WINDOW-2:0], reg_held};
     both_history <= {both_history[SYSTEM_HOLD-2:0], both_reset};
     if (!both_reset) begin
       resets_apart <= 1'b0;

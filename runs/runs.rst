@@ -642,4 +642,5 @@ Records
 * ``mend-c.rst``: the mend again with every pin of a stop recorded.
 * ``func-a.rst``: the functional repairs on the bench, coverage and mutants.
 * ``kit-rc-a.rst``: the kit update's layer RC scaled from the flow's own, with one net's estimate under both.
+* ``func-b.rst``: the system reset condition judged by the held reset's history, on the bench (with ``rtl-o`` and ``rtl-p``).
 * ``relayout-a.rst``: the frozen block laid out again on the repaired RTL (with ``place-g``, ``cts-i``, ``groute-f``, ``route-f``, ``repair-k``, ``mend-d``, ``skew-d``, ``signoff-m``, ``signoff-n`` and ``eco-h``).

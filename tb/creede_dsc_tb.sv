@@ -37,6 +37,8 @@ module creede_dsc_tb;
   localparam int STALL_SYSTEM = 5;
   localparam int STALL_CORE_FIRST = 6;
   localparam int STALL_REGISTER_FIRST = 7;
+  localparam int STALL_CORE_AGAIN = 8;
+  localparam int STALL_REGISTER_AGAIN = 9;
 
   localparam int SYSTEM_RESET_SKEW = 15;
   localparam int SYSTEM_RESET_OVERLAP = 128;
@@ -1711,7 +1713,7 @@ module creede_dsc_tb;
   endtask
 
   // the block cannot see when the two resets fell at power-up, so it takes them as the system reset only after
-  // they have been held together for more than 256 cycles
+  // they have been held together for more than 128 cycles
   task automatic power_up();
     rst_n = 1'b0;
     rrst_n = 1'b0;
@@ -2278,7 +2280,7 @@ module creede_dsc_tb;
         STALL_B: reached = b_queue.size() > 0 && b_queue[0].ready_edge < edge_count;
         STALL_AR: reached = axi_arvalid && ar_hold;
         STALL_R: reached = r_queue.size() > 0 && r_queue[0].beats == 5;
-        STALL_CORE_FIRST, STALL_REGISTER_FIRST:
+        STALL_CORE_FIRST, STALL_REGISTER_FIRST, STALL_CORE_AGAIN, STALL_REGISTER_AGAIN:
           reached = aw_queue.size() > 0 && aw_queue[0].accepted && aw_queue[0].beats == 5 && r_queue.size() > 0
                     && b_queue.size() > 0;
         default: reached = aw_queue.size() > 0 && aw_queue[0].beats == 6 && r_queue.size() > 0;
@@ -2308,6 +2310,40 @@ module creede_dsc_tb;
       rrst_n = 1'b1;
       axi_normal();
       wait_axi_quiet(3000);
+    end else if (stall == STALL_CORE_AGAIN) begin
+      // rst_n asserted again within 16 cycles of its release, long after rrst_n fell
+      @(negedge rclk);
+      rrst_n = 1'b0;
+      wait_cycles(axi_random.range(90, 200));
+      assert_core_reset();
+      wait_cycles(axi_random.range(8, 12));
+      @(negedge clk);
+      rst_n = 1'b1;
+      wait_cycles(axi_random.range(3, 10));
+      assert_core_reset();
+      wait_cycles(axi_random.range(8, 100));
+      @(negedge clk);
+      rst_n = 1'b1;
+      wait_cycles(axi_random.range(20, 100));
+      @(negedge rclk);
+      rrst_n = 1'b1;
+      repeat (3) @(posedge clk);
+      axi_normal();
+      wait_axi_quiet(3000);
+    end else if (stall == STALL_REGISTER_AGAIN) begin
+      // rrst_n pulsed, then asserted again a few cycles after its release, long after rst_n fell
+      assert_core_reset();
+      wait_cycles(axi_random.range(100, 200));
+      register_reset_pulse(3);
+      wait_cycles(axi_random.range(2, 6));
+      @(negedge clk);
+      rrst_n = 1'b0;
+      repeat (3) @(negedge rclk);
+      rrst_n = 1'b1;
+      repeat (12) @(posedge rclk);
+      release_core_reset();
+      axi_normal();
+      wait_axi_quiet(3000);
     end else begin
       assert_core_reset();
       wait_cycles(60);
@@ -2320,34 +2356,41 @@ module creede_dsc_tb;
     // after resets that overlap without acting as the system reset, the next spill is a whole burst of its segment
     if (stall >= STALL_CORE_FIRST) begin
       wait_cycles(SWEEP_WAIT);
-      clear_stimulus();
-      plan_reset();
-      third = fresh_chunks(64, 64, 64);
-      foreach (third[index])
-        build_new(third[index].bytes);
-      flush_all(5);
-      separator(6);
-      wait_drained();
-      wait_axi_quiet(2000);
-      if (spill_log.size() != 0 || segment_log.size() != 0)
-        flag_error($sformatf("after the overlapping resets %0d spills and %0d far-end segments are unmatched",
-                             spill_log.size(), segment_log.size()));
+      spill_after_resets(5, "the overlapping resets");
     end
+  endtask
+
+  // a new segment of the peer, closed and spilled, must reach the far end whole
+  task automatic spill_after_resets(int peer, string name);
+    clear_stimulus();
+    plan_reset();
+    new_segment(peer);
+    separator(6);
+    wait_drained();
+    wait_axi_quiet(2000);
+    if (spill_log.size() != 0 || segment_log.size() != 0)
+      flag_error($sformatf("after %s %0d spills and %0d far-end segments are unmatched", name, spill_log.size(),
+                           segment_log.size()));
+  endtask
+
+  // 64 new 64-byte chunks of the peer, which close its segment
+  task automatic new_segment(int peer);
+    block_queue_t blocks;
+    blocks = fresh_chunks(64, 64, 64);
+    foreach (blocks[index])
+      build_new(blocks[index].bytes);
+    flush_all(peer);
   endtask
 
   // a spill whose B is held, made from a fresh index
   task automatic held_response_spill(int peer);
-    block_queue_t blocks;
     int waited;
     wait_cycles(SWEEP_WAIT);
     clear_stimulus();
     axi_normal();
     plan_reset();
     b_hold = 1'b1;
-    blocks = fresh_chunks(64, 64, 64);
-    foreach (blocks[index])
-      build_new(blocks[index].bytes);
-    flush_all(peer);
+    new_segment(peer);
     stimulus_idle(100);
     wait_stimulus_done();
     waited = 0;
@@ -2502,13 +2545,40 @@ module creede_dsc_tb;
     wait_axi_quiet(2000);
   endtask
 
+  // rst_n handed to rrst_n at one instant while a B is held, then rst_n asserted again within 15 cycles of the
+  // fall of rrst_n with the fabric reset: the system reset clears the master, which then spills again
+  task automatic reset_handoff_case();
+    held_response_spill(3);
+    wait_cycles(20);
+    assert_core_reset();
+    wait_cycles(axi_random.range(20, 40));
+    @(negedge clk);
+    rst_n = 1'b1;
+    rrst_n = 1'b0;
+    wait_cycles(axi_random.range(2, 12));
+    assert_core_reset();
+    wait_cycles(axi_random.range(100, 130));
+    if (!system_reset)
+      flag_error("bench: the handed-over resets are not taken as the system reset");
+    b_hold = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    rrst_n = 1'b1;
+    repeat (3) @(posedge clk);
+    axi_normal();
+    wait_cycles(SWEEP_WAIT);
+    register_expect(ADDRESS_STATUS, 32'h0000_0000, 32'h0000_0001);
+    spill_after_resets(4, "the handed-over resets");
+  endtask
+
   task automatic test_axi_reset();
     block_queue_t first;
-    watchdog_limit = edge_count + 48000;
-    for (int stall = STALL_AW; stall <= STALL_REGISTER_FIRST; stall++)
+    watchdog_limit = edge_count + 56000;
+    for (int stall = STALL_AW; stall <= STALL_REGISTER_AGAIN; stall++)
       axi_reset_case(stall);
     drain_after_release_case();
     status_drain_cases();
+    reset_handoff_case();
 
     // the master works after the resets
     wait_cycles(SWEEP_WAIT);

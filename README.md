@@ -26,13 +26,16 @@ The block is not signed off at either level.
 The RTL now holds five functional repairs: a parked hit's verify read is
 granted only in a cycle with no lookup verify read, the W beats of a spill
 no longer wait for `axi_awready`, the two resets are the system reset only
-when they fall close together (interface specification, order table), the
-core-in-reset status crosses to `rclk` from a flip-flop of its own, and
-`axi_awaddr[8:0]` and `axi_araddr[8:0]` are constant zero. The frozen block
-is therefore laid out again from synthesis, inside the frozen outline
-(`runs/relayout-a.rst`), and its kit-update ECO follows. The ECO has not
-yet run past its repair step on the new frozen database (`eco-h`), and
-neither level has run from a clean clone.
+when the later falls within 15 cycles of the earlier, judged by the held
+reset's own history (interface specification, order table;
+`runs/func-b.rst`), the core-in-reset status crosses to `rclk` from a
+flip-flop of its own, and `axi_awaddr[8:0]` and `axi_araddr[8:0]` are
+constant zero. The frozen block is laid out again from synthesis on this
+RTL, inside the frozen outline (`runs/relayout-b.rst`), and its kit-update
+ECO follows. The figures below of `signoff-n` and `eco-h` are of the
+layout of 0d5d4c0's RTL (`runs/relayout-a.rst`), whose system reset
+condition misjudged a reset asserted again while the other was held and a
+reset handed from one pin to the other at one edge.
 
 The new frozen block (`signoff-n`: `make signoff-block` with 8 threads in
 the working tree of a7131a1, with the build cache, after `make repair`
@@ -204,9 +207,9 @@ Since the freeze the RTL has changed twice: in 6ba0799, for design review
 rows 15 and 16 and for the decision queue's read select, which missed setup
 by 84 ps after routing in `route-a` (75,845 cells, 22,499 flip-flops,
 52.33% of the frozen core), and in the functional repairs named under
-Status, whose system reset condition adds 145 flip-flops of reset history.
-Synthesis now gives 76,203 cells and 22,645 flip-flops, 52.46% of the
-frozen core (`check_floorplan.py` on the scan database, `relayout-a`).
+Status, whose system reset condition adds 161 flip-flops of reset history.
+Synthesis now gives 76,211 cells and 22,661 flip-flops, 52.47% of the
+frozen core (`check_floorplan.py` on the scan database, `relayout-b`).
 
 The planned size of about 50,000 instances is not reached at any
 `PARK_DEPTH` from 16 to 48. The design plan, section Size, gives the figures
