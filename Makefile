@@ -89,7 +89,7 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.hash
 
 $(FLOW_DIR)/scan_chains.tsv: $(FLOW_DIR)/scan.odb ;
 
-$(FLOW_DIR)/cts.hash: $(KIT) flow/cts.tcl flow/cts_settings.tcl flow/cts_procs.tcl flow/scan_settings.tcl $(SDC) \
+$(FLOW_DIR)/cts.hash: $(KIT) flow/cts.tcl flow/cts_settings.tcl flow/cts_procs.tcl eco/eco_procs.tcl flow/scan_settings.tcl $(SDC) \
   $(FLOW_DIR)/place.odb $(FLOW_DIR)/scan_chains.tsv FORCE
 	$(hash_inputs)
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash

@@ -4,6 +4,7 @@ read_db $flow_dir/place.odb
 source flow/kit_rules.tcl
 source flow/cts_settings.tcl
 source flow/cts_procs.tcl
+source eco/eco_procs.tcl
 source flow/scan_settings.tcl
 
 read_sdc constraints/creede_dsc_func.sdc
@@ -72,8 +73,15 @@ report_tree $reports/cts_tree_before_repair.txt
 repair_design
 detailed_placement
 estimate_parasitics -placement
+if {[advance_launch_gates 0]} {
+  estimate_parasitics -placement
+}
+delay_capture_gates $cts_skew_cell $cts_skew_guess $cts_skew_most
+estimate_parasitics -placement
+hold_clock_buffers 1
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+hold_clock_buffers 0
 detailed_placement
 check_placement -verbose
 global_connect

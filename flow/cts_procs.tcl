@@ -57,6 +57,28 @@ proc buffer_output_net {inst} {
   return NULL
 }
 
+# the buffers, inverters and delay cells of the clock trees, held or freed for the data-path repairs:
+# a faster view that setup repair gave to ten buffers near the root moved part of the tree 20 to 35 ps
+# earlier than the mean the tree stage had set (relayout-b), so the repairs leave them as built
+proc hold_clock_buffers {hold} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(BUF|CKINV|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [buffer_output_net $inst]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    $inst setDoNotTouch $hold
+    incr count
+  }
+  puts [format "clock buffers %s for the repairs: %d" [expr {$hold ? "held" : "freed"}] $count]
+  if {$count == 0} {
+    error "no clock buffer found"
+  }
+}
+
 # the input net of a buffer
 proc buffer_input_net {inst} {
   foreach iterm [$inst getITerms] {

@@ -59,3 +59,12 @@ set port_skew_most_added 4
 # setup margin for the kit update's added wire capacitance, hold margin for the change from placement to routed parasitics
 set setup_margin 30
 set hold_margin 10
+
+# useful skew before setup repair, with the repair round's procedures (eco/eco_procs.tcl): a gate whose
+# registers launch failing paths takes its clock one buffer earlier, and a gate whose registers capture
+# them gets at most this many delay cells on its clock input, each first guessed at this delay (ps); on
+# relayout-b's tree the decision registers, which capture the SRAM read paths, arrived 24 ps before the
+# flip-flops' mean after repair
+set cts_skew_cell HB1xp67_ASAP7_75t_L
+set cts_skew_guess 30
+set cts_skew_most 3

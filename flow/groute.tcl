@@ -31,8 +31,10 @@ report_slack_summary $reports/groute_before_repair.txt groute_before_repair
 global_route -start_incremental
 set_max_fanout $repair_max_fanout [current_design]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+hold_clock_buffers 1
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+hold_clock_buffers 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repaired.rpt
 
