@@ -608,6 +608,69 @@ routing overflow (share of tiles). Area is standard cells and macros.
      -
      -
      - 28,784
+   * - ``place-h``
+     - 57310e3
+     - detailed placement and repair
+     - -19.0
+     - -144.2
+     - not timed
+     - 1.39%
+     - not run
+     - 27,080
+   * - ``cts-j``
+     - 57310e3
+     - clock tree and repair; setup repair gave 10 clock buffers their SLVT view
+     - -46.0
+     - -789.1
+     - -35.7 ps
+     - not run
+     - not run
+     - 28,483
+   * - ``groute-g``
+     - 57310e3
+     - global route, stopped in its hold repair
+     - -74.6 after setup repair
+     -
+     -
+     - 0
+     - not run
+     -
+   * - ``cts-k``
+     - 1ebf70e without its useful skew
+     - clock tree and repair with the clock buffers held
+     - -26.4
+     - -218.2
+     - -26.6 ps
+     - not run
+     - not run
+     - 28,497
+   * - ``groute-h``
+     - 1ebf70e without its useful skew
+     - global route and repair
+     - -53.6 (-66.9 before repair)
+     - -2,262.9
+     - -31.5 ps
+     - 0
+     - not run
+     - 28,722
+   * - ``cts-l``
+     - 1ebf70e
+     - clock tree, useful skew (2 gates earlier, 25 delayed) and repair
+     - -3.6
+     - -4.7
+     - -95.0 ps (a scan input)
+     - not run
+     - not run
+     - 28,523
+   * - ``groute-i``
+     - 1ebf70e
+     - global route and repair
+     - +1.6 (-37.1 before repair)
+     - 0
+     - +5.7 ps
+     - 0
+     - not run
+     - 28,759
 
 Records
 =======
@@ -644,3 +707,4 @@ Records
 * ``kit-rc-a.rst``: the kit update's layer RC scaled from the flow's own, with one net's estimate under both.
 * ``func-b.rst``: the system reset condition judged by the held reset's history, on the bench (with ``rtl-o`` and ``rtl-p``).
 * ``relayout-a.rst``: the frozen block laid out again on the repaired RTL (with ``place-g``, ``cts-i``, ``groute-f``, ``route-f``, ``repair-k``, ``mend-d``, ``skew-d``, ``signoff-m``, ``signoff-n`` and ``eco-h``).
+* ``relayout-b.rst``: the frozen block laid out again after the system reset repair, clock buffers held in the repairs and useful skew at the tree stage (with ``place-h``, ``cts-j`` to ``cts-l`` and ``groute-g`` to ``groute-i``).

@@ -1,0 +1,122 @@
+=========================================================
+relayout-b: the frozen block laid out again after 57310e3
+=========================================================
+
+The system reset condition of 57310e3 (``runs/func-b.rst``) changes the
+RTL, so the frozen block is laid out once more from synthesis, with 8
+threads on cores 0 to 7, inside the frozen outline and with the frozen
+macro places, grid and settings. Synthesis gives 76,211 cells and 22,661
+flip-flops, 52.47% of the frozen core at the floorplan
+(``check_floorplan.py`` on the scan database). Figures are SS setup and
+FF hold on the flow's estimates, unless a line says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, TNS (ps)
+     - Hold WNS (ps)
+     - Other
+   * - placement (``place-h``), flow of 8a002e9
+     - -19.0, -144.2
+     - not timed
+     - placer's overflow estimate 1.39% of tiles; every path under 0 is
+       a segment store SRAM's read data into ``dec_offset`` and
+       ``dec_seq`` (``place-g``: +24.7, 0)
+   * - clock tree and repair (``cts-j``), flow of 8a002e9
+     - -46.0, -789.1
+     - -35.7
+     - setup repair gave 10 buffers of the ``clk`` tree their SLVT view
+   * - global route (``groute-g``)
+     - -74.6 after setup repair
+     -
+     - stopped in its hold repair
+   * - clock tree and repair (``cts-k``), clock buffers held in the
+       repairs (1ebf70e without its useful skew)
+     - -26.4, -218.2
+     - -26.6
+     -
+   * - global route (``groute-h``), before and after repair
+     - -66.9, -3,827.9 before; -53.6, -2,262.9 after
+     - -31.5
+     - 0 overflow, 21.81% of resources in use
+   * - clock tree and repair (``cts-l``), useful skew before setup
+       repair (1ebf70e)
+     - -3.6, -4.7
+     - -95.0 (a scan input)
+     - 2 gates clocked one buffer earlier, 25 gates delayed by 1 to 3
+       delay cells
+   * - global route (``groute-i``), before repair
+     - -37.1, -1,093.1
+     - -97.3
+     - 0 overflow, 21.83% of resources in use
+   * - global route (``groute-i``), after repair
+     - +1.6, 0
+     - +5.7
+     - 1,405 buffers on 179 nets for slew and fanout, 419 hold buffers;
+       28,759 um2
+
+Every setup path under 0 on ``place-h`` runs from the read data of
+``u_segment_store.u_resident_m2`` through the word select and the 64-bit
+compare into ``dec_offset`` and ``dec_seq``. At global route
+(``groute-h``) the worst such path into ``dec_seq[6]_reg`` takes 913 ps
+from the SRAM's clock pin to the D pin, four five-input gates
+(``NOR5xp2``, ``NAND5xp2``) 199 ps of it, and a wire to the decision
+registers two repeaters; on ``groute-f`` (``relayout-a``) the same
+endpoint's worst path took 796 ps, with three five-input gates in 96 ps.
+Synthesis gives ``abc`` the whole period as its delay target and no
+arrival time for the SRAM outputs (``flow/synth.tcl``), so nothing there
+favours the shorter compare.
+
+The clock tree
+==============
+
+On ``cts-j`` the setup repair gave the SLVT view to 10 of the 3,020
+buffers of the ``clk`` tree, among them ``clkbuf_0_clk`` and the buffers
+below it down to ``clkbuf_3_7_0_clk``. A copy of the tree stage, run
+step by step on ``place-h`` with the arrival of ``dec_offset[2]_reg``
+printed after each step, shows the move: its clock arrived at 385.7 ps
+after design repair, within 17 ps of the flip-flops' mean, and at 362.8
+ps after setup repair, while the SRAM ``u_resident_m2`` that launches
+the path stayed at 362.7 ps; the decision gate copy
+``u_lookup.u_decision_gate.u_icg_part1`` moved from 284.5 to 261.7 ps.
+The tree stage balances the tree before repair, so the repairs at the
+tree stage and at global route now hold every buffer, inverter and delay
+cell that drives a clock net (``hold_clock_buffers`` in
+``flow/cts_procs.tcl``, 3,028 cells on ``cts-k``) and free them after.
+The port register step after the mend still swaps clock buffers on
+purpose.
+
+With the buffers held (``cts-k``) the decision registers still arrived
+24 ps before the flip-flops' mean after repair, and at global route the
+paths under 0 were the SRAM read paths into the decision registers, the
+park queue's in-flight entry into ``entry_verified`` (a chain of six
+``BUFx2`` load buffers from design repair and a hold buffer of 93 ps on
+the path) and ``dec_slot`` into ``slot_free_index``. The segment store's
+SRAM inputs had at least +107.8 ps of setup slack at the tree stage, and
+the clock tree's spread over the flip-flops was 114.7 ps after the tree
+and 129.2 ps at global route (``cts-i`` and ``groute-f``: 90.7 and 114.6
+ps).
+
+The tree stage now runs the repair round's useful skew
+(``advance_launch_gates`` and ``delay_capture_gates`` of
+``eco/eco_procs.tcl``) before its setup repair: a gate whose registers
+launch failing paths takes its clock one buffer earlier where the paths
+its registers capture keep the room, and a gate whose registers capture
+failing paths gets up to three ``HB1xp67`` delay cells on its clock
+input while its own launches stay better than its captures. On
+``cts-l`` two gates were clocked earlier and 25 delayed (18 by one cell,
+5 by two, 2 by three), and the setup repair left -3.6 ps where ``cts-k``
+left -26.4 ps. The delays lengthen the tree: the latest flip-flop
+arrives at 497.6 ps (limit 460 ps) and hold at the scan inputs of
+registers next to delayed ones in their chains falls to -95.0 ps.
+
+At global route after repair (``groute-i``) the worst setup paths are
+the SRAM read paths into ``dec_offset`` (+1.6 ps), ``axi_wready`` into
+the W output gates (+2.4 ps) and ``chunk_bytes`` into ``end_length``
+(+9.7 ps). The ``clk`` flip-flops' latest arrivals spread over 179.6 ps
+with 530.6 ps of insertion (``groute-f``: 114.6 ps and 472.2 ps), against
+the plan's 60 ps and 460 ps: the useful skew is taken against both
+targets. The SRAMs arrive from 82.1 ps before to 11.9 ps before the
+flip-flops' mean (limits 100 ps before and 20 ps after).
+

@@ -32,8 +32,13 @@ reset's own history (interface specification, order table;
 flip-flop of its own, and `axi_awaddr[8:0]` and `axi_araddr[8:0]` are
 constant zero. The frozen block is laid out again from synthesis on this
 RTL, inside the frozen outline (`runs/relayout-b.rst`), and its kit-update
-ECO follows. The figures below of `signoff-n` and `eco-h` are of the
-layout of 0d5d4c0's RTL (`runs/relayout-a.rst`), whose system reset
+ECO follows. On this layout the tree stage now holds the clock buffers in
+its repairs and takes useful skew before setup repair: global route after
+repair gives setup +1.6 ps at SS and hold +5.7 ps (`groute-i`), with the
+`clk` arrivals spread over 179.6 ps and 530.6 ps of insertion. Its
+detailed route, the repair round, the final views, the ECO and sign-off
+have not run on it. The figures below of `signoff-n` and `eco-h` are of
+the layout of 0d5d4c0's RTL (`runs/relayout-a.rst`), whose system reset
 condition misjudged a reset asserted again while the other was held and a
 reset handed from one pin to the other at one edge.
 
@@ -111,14 +116,14 @@ is what the hand-off views are built from (`make handoff`, read back with
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Stream rate | 8 bytes a cycle | 8.000 | `func-a`, 0d5d4c0 |
-| Stream delay | exactly 1,024 cycles | 1,024 on every beat | `func-a`, 0d5d4c0 |
-| Decision latency | at most 12 cycles | 12 | `func-a`, 0d5d4c0 |
-| Bench runs | all pass | 16 of 16 items | `func-a`, 0d5d4c0 |
-| Coverage | 90% of lines and branches | 100% of lines and branches, with one written exclusion | `func-a`, 0d5d4c0 |
-| Mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 19 of 20 (95%) | `func-a`, 0d5d4c0 |
-| Setup slack at SS, placed (ideal clocks) | within about 5% of 943 ps, and about 30 ps for the kit update | +24.7 ps, TNS 0 | `place-g` (`relayout-a`), 0d5d4c0 |
-| Setup and hold at global route (after repair) | met | setup +10.9 ps, hold +5.0 ps | `groute-f` (`relayout-a`), 0d5d4c0 |
+| Stream rate | 8 bytes a cycle | 8.000 | `rtl-p` (`func-b`), 57310e3 |
+| Stream delay | exactly 1,024 cycles | 1,024 on every beat | `rtl-p` (`func-b`), 57310e3 |
+| Decision latency | at most 12 cycles | 12 | `rtl-p` (`func-b`), 57310e3 |
+| Bench runs | all pass | 16 of 16 items | `rtl-p` (`func-b`), 57310e3 |
+| Coverage | 90% of lines and branches | 100% of lines and branches, with one written exclusion | `rtl-p` (`func-b`), 57310e3 |
+| Mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 19 of 20 (95%) | `rtl-p` (`func-b`), 57310e3 |
+| Setup slack at SS, placed (ideal clocks) | within about 5% of 943 ps, and about 30 ps for the kit update | -19.0 ps, TNS -144.2 ps (`place-g` of 0d5d4c0's RTL: +24.7 ps) | `place-h` (`relayout-b`), 57310e3 |
+| Setup and hold at global route (after repair) | met | setup +1.6 ps, hold +5.7 ps | `groute-i` (`relayout-b`), 1ebf70e |
 | Setup at SS, routed (sign-off extraction, 5% OCV) | met | +11.2 ps at SS (func), +203.3 ps (shift); +8.7 ps on `route-f` before the repair round | `signoff-n`, a7131a1 |
 | Hold at FF and SS, both modes, routed | met | +4.9 ps at FF, +13.6 ps at SS, in both modes (-21.4 ps at FF on `route-f`, before the repair round) | `signoff-n`, a7131a1 |
 | Routing violations | none | none | `mend-d`; `signoff-n`, a7131a1 |
@@ -130,7 +135,7 @@ is what the hand-off views are built from (`make handoff`, read back with
 | Static IR drop | at most 3% | 2.01% (estimate: SRAM power from the specification) | `signoff-n`, a7131a1 |
 | Equivalence, synthesized and RTL to routed | every register | every register | `signoff-n`, a7131a1 |
 | DRC, LVS, gate-level bench | pass | pass | `signoff-n`, a7131a1 |
-| Utilization at the floorplan | 52% | 52.46% | `relayout-a` scan database, 0d5d4c0 |
+| Utilization at the floorplan | 52% | 52.47% | `relayout-b` scan database, 57310e3 |
 | Outline | 2:1, fixed at RTL freeze | core 318.60 x 159.30 um | `check_floorplan.py` on `skew-d` (`signoff-n`), a7131a1 |
 | SLVT share | at most 32% of instances | 3.54% of 89,850 cells | `check_cells.py` on `skew-d` (`signoff-n`), a7131a1 |
 | Banned cells of the kit update | none | none | `check_cells.py` on `skew-d` (`signoff-n`), a7131a1 |
@@ -280,15 +285,19 @@ The block is flat, so there is no flat timing script across levels.
 
 ## Open
 
-- The kit-update ECO has run only its repair step on the new frozen
-  database (`eco-h`: setup -19.3 ps at SS re-timed with the updated kit,
-  +27.3 ps on the estimate after repair); its route, mend, port register
-  step, final views and sign-off have not run (`make eco-final`, about 4
-  more hours), and `make signoff` of both levels from a
-  clean clone has not run on this RTL. The frozen level's figures are of
-  `make signoff-block` in the working tree with the build cache
-  (`signoff-n`, `runs/relayout-a.rst`); the ECO rows of the targets table
-  are of the RTL of feae221.
+- The layout of this RTL (`runs/relayout-b.rst`) has reached global
+  route (`groute-i`); its detailed route, the repair round, the final
+  views, the kit-update ECO and `make signoff` of both levels from a clean
+  clone have not run on it. The routed rows of the targets table are of
+  `make signoff-block` on the layout of 0d5d4c0's RTL in the working tree
+  with the build cache (`signoff-n`, `runs/relayout-a.rst`), and the ECO
+  rows are of the RTL of feae221.
+- The placement of this RTL misses setup by 19.0 ps with ideal clocks
+  (`place-h`) on the SRAM read paths into the decision registers, where
+  the layout of 0d5d4c0's RTL had +24.7 ps: the worst of them passes one
+  five-input gate more in the compare, and the tree stage closes the gap with
+  useful skew, which takes the `clk` spread to 179.6 ps and its insertion
+  to 530.6 ps at global route (plan: 60 ps and 460 ps).
 - The system reset condition rests on a history of the two synchronized
   resets: at power-up the flip-flops cannot tell when the resets fell, so
   the block takes them as the system reset only after 128 `clk` cycles of
