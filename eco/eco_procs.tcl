@@ -239,7 +239,7 @@ proc delay_capture_gates {cell guess most {limit 0}} {
     set gain $guess
     set cells 0
     while {$capture < $limit && $launch - $gain > $capture && $cells < $most} {
-      set suffix [regsub -all {[.\[\]]} $name _]_skew_$cells
+      set suffix [regsub -all {[\\.\[\]]} $name _]_skew_$cells
       insert_buffer -buffer_cell $cell -load_pins [get_pins $name/CLK] -buffer_name $suffix -net_name ${suffix}_net
       incr cells
       set paths [find_timing_paths -to [register_cells $registers] -path_delay max -scenes ss -group_path_count 1]

@@ -120,3 +120,25 @@ the plan's 60 ps and 460 ps: the useful skew is taken against both
 targets. The SRAMs arrive from 82.1 ps before to 11.9 ps before the
 flip-flops' mean (limits 100 ps before and 20 ps after).
 
+Detailed route and the repair round's stop
+==========================================
+
+``route-g``, the detailed route of ``groute-i``: 0 violations after 74.4
+minutes (46,713, 7,625, 6,411, 247 and then 0 after each iteration), peak
+39.4 GB, 795,365 um of wire. ``runs/relayout-b/route.png`` is its routed
+database (``make build/flow/reports/route.png``, reduced as ``make
+picture`` does): the logic sits below the north macro row as on
+``route-f``, with the delay line's logic to the west.
+
+The repair round (``make repair``) then stopped in its first step: the
+timing session could not read back the extraction of the routed database
+(``STA-1670``, a syntax error in the SPEF name map), so no timing of
+``route-g`` on extraction exists. The tree stage's useful skew named
+its delay cells and their nets after the gate's database name, whose
+brackets carry backslash escapes; the names kept the backslashes
+(``u_egress_g_peer\_7\__u_gate_u_icg_skew_0_net8310``), and 26 such names
+in the SPEF stop its reader. The repair round's own hold cells already
+drop backslashes from their names; ``delay_capture_gates`` now does the
+same. Since the procedure is an input of the tree stage, the tree stage,
+global route and detailed route run again on ``place-h``.
+

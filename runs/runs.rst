@@ -671,6 +671,15 @@ routing overflow (share of tiles). Area is standard cells and macros.
      - 0
      - not run
      - 28,759
+   * - ``route-g``
+     - 1ebf70e
+     - detailed route of ``groute-i``: 0 violations after 74.4 minutes, peak 39.4 GB; the repair round stopped reading back its extraction (SPEF names with backslashes)
+     - not timed
+     -
+     - not timed
+     - 0
+     - 0
+     -
 
 Records
 =======
@@ -707,4 +716,4 @@ Records
 * ``kit-rc-a.rst``: the kit update's layer RC scaled from the flow's own, with one net's estimate under both.
 * ``func-b.rst``: the system reset condition judged by the held reset's history, on the bench (with ``rtl-o`` and ``rtl-p``).
 * ``relayout-a.rst``: the frozen block laid out again on the repaired RTL (with ``place-g``, ``cts-i``, ``groute-f``, ``route-f``, ``repair-k``, ``mend-d``, ``skew-d``, ``signoff-m``, ``signoff-n`` and ``eco-h``).
-* ``relayout-b.rst``: the frozen block laid out again after the system reset repair, clock buffers held in the repairs and useful skew at the tree stage (with ``place-h``, ``cts-j`` to ``cts-l`` and ``groute-g`` to ``groute-i``).
+* ``relayout-b.rst``: the frozen block laid out again after the system reset repair, clock buffers held in the repairs and useful skew at the tree stage (with ``place-h``, ``cts-j`` to ``cts-l``, ``groute-g`` to ``groute-i`` and ``route-g``).

@@ -35,9 +35,12 @@ RTL, inside the frozen outline (`runs/relayout-b.rst`), and its kit-update
 ECO follows. On this layout the tree stage now holds the clock buffers in
 its repairs and takes useful skew before setup repair: global route after
 repair gives setup +1.6 ps at SS and hold +5.7 ps (`groute-i`), with the
-`clk` arrivals spread over 179.6 ps and 530.6 ps of insertion. Its
-detailed route, the repair round, the final views, the ECO and sign-off
-have not run on it. The figures below of `signoff-n` and `eco-h` are of
+`clk` arrivals spread over 179.6 ps and 530.6 ps of insertion, and its
+detailed route has 0 violations (`route-g`). The repair round stopped on
+that route's extraction, whose names of the useful-skew delay cells kept
+backslashes; with the names mended, the tree stage, global route and
+detailed route run again. The repair round, the final views, the ECO and
+sign-off have not run on this RTL. The figures below of `signoff-n` and `eco-h` are of
 the layout of 0d5d4c0's RTL (`runs/relayout-a.rst`), whose system reset
 condition misjudged a reset asserted again while the other was held and a
 reset handed from one pin to the other at one edge.
@@ -285,8 +288,10 @@ The block is flat, so there is no flat timing script across levels.
 
 ## Open
 
-- The layout of this RTL (`runs/relayout-b.rst`) has reached global
-  route (`groute-i`); its detailed route, the repair round, the final
+- The layout of this RTL (`runs/relayout-b.rst`) has been routed once
+  (`route-g`), but the repair round could not read its extraction (SPEF
+  names with backslashes, now mended at their source), so the tree stage,
+  global route and detailed route run again; the repair round, the final
   views, the kit-update ECO and `make signoff` of both levels from a clean
   clone have not run on it. The routed rows of the targets table are of
   `make signoff-block` on the layout of 0d5d4c0's RTL in the working tree
