@@ -142,3 +142,72 @@ drop backslashes from their names; ``delay_capture_gates`` now does the
 same. Since the procedure is an input of the tree stage, the tree stage,
 global route and detailed route run again on ``place-h``.
 
+
+The tree stage and both routes again
+====================================
+
+``cts-m``, the tree stage of fedefe1 on ``place-h``, gives the figures of
+``cts-l`` to the hundredth of a picosecond (setup -3.6 ps, TNS -4.7 ps,
+hold -95.0 ps, 28,523 um2), and its global route ``groute-j`` those of
+``groute-i`` (setup +1.6 ps, hold +5.7 ps, 0 overflow, 28,759 um2), with the
+same three worst paths. ``route-h``, the detailed route
+of ``groute-j``, repeats ``route-g``: the same counts after each
+iteration (46,713, 7,625, 6,411, 247, 0) and the same 795,365 um of wire,
+in 85.2 minutes, peak 39.0 GB. ``runs/relayout-b/route.png`` shows it
+too.
+
+The repair round's first step (``eco/eco.tcl``, 8 threads) times
+``route-h`` on its own extraction before any repair
+(``build/flow/repair/reports/eco_recover.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check and corner
+     - Worst (ps)
+     - Failing endpoints
+     - Total (ps)
+   * - setup at SS, register paths
+     - -37.9
+     - 19
+     - -123.9
+   * - setup at SS, SRAM read paths
+     - -8.8
+     - 3
+     - -20.8
+   * - hold at SS, inputs
+     - -8.5
+     - 1
+     - -8.5
+   * - hold at FF, register paths
+     - -12.1
+     - 9
+     - -33.6
+   * - hold at FF, inputs
+     - -8.3
+     - 6
+     - -18.5
+   * - hold at FF, SRAM writes
+     - -12.1
+     - 3
+     - -17.1
+
+Every other class has room at both corners. The worst setup path is
+``u_segment_store.read_select[7]_reg`` into ``insert_valid_reg``: the
+select's load buffer (``BUFx10``, fanout 47) drives an ``AOI22x1``
+whose routed output has 14.4 fF, 202 ps of slew and 173.5 ps of delay.
+The SRAM read paths are those of global route, ``u_resident_m2``'s
+``rd_out[63]`` into ``dec_offset``: the SRAM's clock arrives at 363.5 ps
+through its string of four buffers, 16 ps after the capturing gate's
+registers (347.4 ps, one delay cell behind the decision gate).
+
+The step then delayed two more clock gates for useful skew
+(``u_lookup.u_held_gate.u_icg`` and ``u_lookup.u_decision_gate.u_icg``,
+one ``HB1xp67`` each), mended 17 hold endpoints with a delay cell, and
+added 369 cells, removed 1, resized 25 and swapped 66 in threshold
+voltage alone, with 846 nets to route again. Its own report after the
+repairs (``eco_repaired.txt``), where the repairs' estimates stand for
+the nets they touched, gives setup -27.0 ps on the SRAM read path into
+``dec_offset[2]`` and hold +10.0 ps; the same path's cells there are
+slower than on the extraction, so the figure waits for the round's own
+route and extraction.

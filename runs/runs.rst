@@ -680,6 +680,33 @@ routing overflow (share of tiles). Area is standard cells and macros.
      - 0
      - 0
      -
+   * - ``cts-m``
+     - fedefe1
+     - clock tree, useful skew and repair, with the delay cells named without backslashes; the figures of ``cts-l``
+     - -3.6
+     - -4.7
+     - -95.0 ps (a scan input)
+     - not run
+     - not run
+     - 28,523
+   * - ``groute-j``
+     - fedefe1
+     - global route and repair; the figures of ``groute-i``
+     - +1.6
+     - 0
+     - +5.7 ps
+     - 0
+     - not run
+     - 28,759
+   * - ``route-h``
+     - fedefe1
+     - detailed route of ``groute-j``, the route of ``route-g`` again (85.2 minutes, peak 39.0 GB); timed by the repair round on its own extraction
+     - -37.9
+     - -123.9 (and -20.8 on SRAM reads)
+     - -12.1 ps at FF
+     - 0
+     - 0
+     - 28,760
 
 Records
 =======
@@ -716,4 +743,4 @@ Records
 * ``kit-rc-a.rst``: the kit update's layer RC scaled from the flow's own, with one net's estimate under both.
 * ``func-b.rst``: the system reset condition judged by the held reset's history, on the bench (with ``rtl-o`` and ``rtl-p``).
 * ``relayout-a.rst``: the frozen block laid out again on the repaired RTL (with ``place-g``, ``cts-i``, ``groute-f``, ``route-f``, ``repair-k``, ``mend-d``, ``skew-d``, ``signoff-m``, ``signoff-n`` and ``eco-h``).
-* ``relayout-b.rst``: the frozen block laid out again after the system reset repair, clock buffers held in the repairs and useful skew at the tree stage (with ``place-h``, ``cts-j`` to ``cts-l``, ``groute-g`` to ``groute-i`` and ``route-g``).
+* ``relayout-b.rst``: the frozen block laid out again after the system reset repair, clock buffers held in the repairs and useful skew at the tree stage (with ``place-h``, ``cts-j`` to ``cts-m``, ``groute-g`` to ``groute-j``, ``route-g`` and ``route-h``).
