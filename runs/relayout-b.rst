@@ -211,3 +211,71 @@ the nets they touched, gives setup -27.0 ps on the SRAM read path into
 ``dec_offset[2]`` and hold +10.0 ps; the same path's cells there are
 slower than on the extraction, so the figure waits for the round's own
 route and extraction.
+
+The repair round on ``route-h``
+===============================
+
+``make repair`` with 8 threads (``repair-l``). The round's route of every
+signal net of the repaired database (``eco/route.tcl``) ended with 0
+violations after 96.0 minutes (46,467, 7,563, 251, 3, 1, 1 and then 0
+after each iteration), peak 39.9 GB, 795,716 um of wire. The mend
+(``mend-e``) times that database on its own extraction first
+(``build/flow/repair/reports/mend_before.txt``), then swaps cells to SLVT
+and mends hold, and reports the result on the extraction and the new
+nets' estimate (``mend_estimate.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check and corner
+     - Before the mend (ps, failing, total)
+     - After, on the estimate
+   * - setup at SS, register paths
+     - -27.8, 11, -141.3
+     - -23.5, 5, -81.4
+   * - setup at SS, register to output
+     - -7.4, 3, -12.2
+     - +5.6
+   * - setup at SS, SRAM read paths
+     - -25.1, 6, -80.7
+     - -23.5, 5, -71.2
+   * - hold at SS, inputs
+     - -4.3, 1
+     - +10.8
+   * - hold at FF, register paths
+     - -4.2, 1
+     - +4.6
+   * - hold at FF, inputs
+     - -19.8, 31, -102.8
+     - +2.9
+   * - hold at FF, SRAM writes
+     - -4.2, 1
+     - +5.5
+
+The mend swapped 64 cells to SLVT in two rounds; the second gained
+nothing (-23.5 ps after both), since the cells of the SRAM read paths
+into the decision registers are SLVT already. It mended 58 hold
+endpoints with a delay cell and buffered one net for slew. Its first
+route stopped on a pin without an access point
+(``u_park_queue.entry_fingerprint[1004]_reg/SE``, DRT-1231); the second
+had 8,816 violations after its first iteration (``mend-d``: 2,908) and
+was still routing when this record was written, so the port register
+step, the final views and sign-off have not run on this layout.
+
+The frozen block therefore misses setup by about 23.5 ps at SS after the
+mend, on register paths and SRAM read paths. The mend reports classes,
+not paths; on ``route-h`` the failing paths of those classes were the
+segment store's SRAM read data into ``dec_offset``, ``dec_seq`` and
+``u_lookup.held_seq``, and ``u_segment_store.read_select`` into
+``insert_valid_reg`` and the same decision registers. Neither the
+round's repair nor the mend closes them with sizing and threshold
+voltage. The SRAM read paths start at clocks
+that the tree stage set 30 ps before the flip-flops' mean on placement
+estimates (``sram_clock_lead`` in ``flow/cts_settings.tcl``):
+``u_resident_m2`` and ``u_resident_m3`` hang on the register tree's
+root through strings of four ``BUFx12f`` buffers, and after routing
+``u_resident_m2`` is clocked at 363.5 ps, 16 ps after the registers that
+capture its read data. The SRAMs' write setup (+101.9 ps) and read hold
+(+74.8 ps at SS, +125.3 ps at FF) leave room to clock the segment
+store's SRAMs earlier, through faster buffers on their strings or a
+string fed from above the tree's delay buffers; neither has been run.

@@ -707,6 +707,24 @@ routing overflow (share of tiles). Area is standard cells and macros.
      - 0
      - 0
      - 28,760
+   * - ``repair-l``
+     - fedefe1
+     - the repair round's repair of ``route-h`` (useful skew on 2 more gates, 369 cells added) and its route of every signal net: 0 violations after 96.0 minutes, peak 39.9 GB
+     - -27.0 on the repair's estimate
+     - -80.8
+     - +10.0 ps
+     -
+     - 0
+     - 28,799
+   * - ``mend-e``
+     - fedefe1
+     - the mend on ``repair-l``'s extraction (64 SLVT swaps, 58 hold delay cells); its second route had not ended when this row was written
+     - -23.5 on the extraction and estimate (-27.8 before)
+     - -81.4 (register paths), -71.2 (SRAM reads)
+     - +2.9 ps at FF
+     -
+     - not finished
+     -
 
 Records
 =======
@@ -743,4 +761,4 @@ Records
 * ``kit-rc-a.rst``: the kit update's layer RC scaled from the flow's own, with one net's estimate under both.
 * ``func-b.rst``: the system reset condition judged by the held reset's history, on the bench (with ``rtl-o`` and ``rtl-p``).
 * ``relayout-a.rst``: the frozen block laid out again on the repaired RTL (with ``place-g``, ``cts-i``, ``groute-f``, ``route-f``, ``repair-k``, ``mend-d``, ``skew-d``, ``signoff-m``, ``signoff-n`` and ``eco-h``).
-* ``relayout-b.rst``: the frozen block laid out again after the system reset repair, clock buffers held in the repairs and useful skew at the tree stage (with ``place-h``, ``cts-j`` to ``cts-m``, ``groute-g`` to ``groute-j``, ``route-g`` and ``route-h``).
+* ``relayout-b.rst``: the frozen block laid out again after the system reset repair, clock buffers held in the repairs and useful skew at the tree stage (with ``place-h``, ``cts-j`` to ``cts-m``, ``groute-g`` to ``groute-j``, ``route-g``, ``route-h``, ``repair-l`` and ``mend-e``).

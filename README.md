@@ -34,13 +34,16 @@ constant zero. The frozen block is laid out again from synthesis on this
 RTL, inside the frozen outline (`runs/relayout-b.rst`), and its kit-update
 ECO follows. On this layout the tree stage now holds the clock buffers in
 its repairs and takes useful skew before setup repair: global route after
-repair gives setup +1.6 ps at SS and hold +5.7 ps (`groute-i`), with the
+repair gives setup +1.6 ps at SS and hold +5.7 ps (`groute-j`), with the
 `clk` arrivals spread over 179.6 ps and 530.6 ps of insertion, and its
-detailed route has 0 violations (`route-g`). The repair round stopped on
-that route's extraction, whose names of the useful-skew delay cells kept
-backslashes; with the names mended, the tree stage, global route and
-detailed route run again. The repair round, the final views, the ECO and
-sign-off have not run on this RTL. The figures below of `signoff-n` and `eco-h` are of
+detailed route has 0 violations (`route-h`). On its own extraction the
+routed database misses setup by 37.9 ps at SS and hold by 12.1 ps at FF;
+after the repair round's repair and route of every signal net
+(`repair-l`, 0 violations) and the mend's SLVT swaps and hold cells
+(`mend-e`), hold is met and setup is still 23.5 ps short at SS on the
+segment store's SRAM read paths and the register paths into the decision
+registers. The mend's route, the port register step, the final views,
+the ECO and sign-off have not run on this RTL. The figures below of `signoff-n` and `eco-h` are of
 the layout of 0d5d4c0's RTL (`runs/relayout-a.rst`), whose system reset
 condition misjudged a reset asserted again while the other was held and a
 reset handed from one pin to the other at one edge.
@@ -126,7 +129,7 @@ is what the hand-off views are built from (`make handoff`, read back with
 | Coverage | 90% of lines and branches | 100% of lines and branches, with one written exclusion | `rtl-p` (`func-b`), 57310e3 |
 | Mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 19 of 20 (95%) | `rtl-p` (`func-b`), 57310e3 |
 | Setup slack at SS, placed (ideal clocks) | within about 5% of 943 ps, and about 30 ps for the kit update | -19.0 ps, TNS -144.2 ps (`place-g` of 0d5d4c0's RTL: +24.7 ps) | `place-h` (`relayout-b`), 57310e3 |
-| Setup and hold at global route (after repair) | met | setup +1.6 ps, hold +5.7 ps | `groute-i` (`relayout-b`), 1ebf70e |
+| Setup and hold at global route (after repair) | met | setup +1.6 ps, hold +5.7 ps | `groute-j` (`relayout-b`), fedefe1 |
 | Setup at SS, routed (sign-off extraction, 5% OCV) | met | +11.2 ps at SS (func), +203.3 ps (shift); +8.7 ps on `route-f` before the repair round | `signoff-n`, a7131a1 |
 | Hold at FF and SS, both modes, routed | met | +4.9 ps at FF, +13.6 ps at SS, in both modes (-21.4 ps at FF on `route-f`, before the repair round) | `signoff-n`, a7131a1 |
 | Routing violations | none | none | `mend-d`; `signoff-n`, a7131a1 |
@@ -288,15 +291,17 @@ The block is flat, so there is no flat timing script across levels.
 
 ## Open
 
-- The layout of this RTL (`runs/relayout-b.rst`) has been routed once
-  (`route-g`), but the repair round could not read its extraction (SPEF
-  names with backslashes, now mended at their source), so the tree stage,
-  global route and detailed route run again; the repair round, the final
-  views, the kit-update ECO and `make signoff` of both levels from a clean
-  clone have not run on it. The routed rows of the targets table are of
-  `make signoff-block` on the layout of 0d5d4c0's RTL in the working tree
-  with the build cache (`signoff-n`, `runs/relayout-a.rst`), and the ECO
-  rows are of the RTL of feae221.
+- The layout of this RTL (`runs/relayout-b.rst`) is routed (`route-h`)
+  and has been through the repair round's repair and route (`repair-l`),
+  but after the mend (`mend-e`) setup is still 23.5 ps short at SS on the
+  segment store's SRAM read paths into the decision registers and on
+  register paths into them (on `route-h`, `u_resident_m2` is clocked 16 ps
+  after the registers that capture its read data). The port
+  register step, the final views, the kit-update ECO and `make signoff`
+  of both levels from a clean clone have not run on it. The routed rows
+  of the targets table are of `make signoff-block` on the layout of
+  0d5d4c0's RTL in the working tree with the build cache (`signoff-n`,
+  `runs/relayout-a.rst`), and the ECO rows are of the RTL of feae221.
 - The placement of this RTL misses setup by 19.0 ps with ideal clocks
   (`place-h`) on the SRAM read paths into the decision registers, where
   the layout of 0d5d4c0's RTL had +24.7 ps: the worst of them passes one
