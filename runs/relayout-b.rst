@@ -259,8 +259,13 @@ endpoints with a delay cell and buffered one net for slew. Its first
 route stopped on a pin without an access point
 (``u_park_queue.entry_fingerprint[1004]_reg/SE``, DRT-1231); the second
 had 8,816 violations after its first iteration (``mend-d``: 2,908) and
-was still routing when this record was written, so the port register
-step, the final views and sign-off have not run on this layout.
+routed clean after 43.5 minutes (peak 41.8 GB). On the mended database's
+own extraction (the port register step's first session, ``skew_1_SS.log``)
+setup is -23.1 ps at SS and hold +4.7 ps at SS and +4.2 ps at FF; no port
+register is late, and at SS 31 are early (the earliest 60.1 ps before the
+mean, limit 47.15 ps). The port register step and the final views had not
+ended when this record was written, and sign-off has not run on this
+layout.
 
 The frozen block therefore misses setup by about 23.5 ps at SS after the
 mend, on register paths and SRAM read paths. The mend reports classes,
@@ -278,4 +283,20 @@ root through strings of four ``BUFx12f`` buffers, and after routing
 capture its read data. The SRAMs' write setup (+101.9 ps) and read hold
 (+74.8 ps at SS, +125.3 ps at FF) leave room to clock the segment
 store's SRAMs earlier, through faster buffers on their strings or a
-string fed from above the tree's delay buffers; neither has been run.
+string fed from above the tree's delay buffers.
+
+One timing session on the mended database and its extraction
+(``runs/relayout-b/sram_clock_probe.tcl``, output in
+``sram_clock_probe.txt``; not a flow stage) gave the 25 buffers of the
+segment store's eight SRAM clock strings their SLVT view. The SRAMs'
+clocks came 14 to 27 ps earlier (``u_resident_m2`` from 363.1 to 337.7
+ps), every SRAM read path passed, and setup went from -23.1 ps (TNS
+-125.7 ps) to -15.6 ps (TNS -57.2 ps) with hold at +4.7 ps. The paths
+left under 0 are ``axi_wready`` into the enables of the W output gates
+(-15.6 ps on ``g_w_out[2]`` and ``[6]``, -3.7 to -5.9 ps on four
+others) and ``u_segment_store.read_select[3]`` into ``insert_valid_reg``
+(-5.2 ps). The W gates' registers also launch ``axi_wdata``, and the
+block's register-to-output paths had +5.6 ps on the mend's estimate;
+whether a later clock at those gates leaves their output paths room has
+not been timed. The swap is a change of threshold voltage on routed cells
+and needs no new route; no flow stage makes it yet.

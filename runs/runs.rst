@@ -718,12 +718,12 @@ routing overflow (share of tiles). Area is standard cells and macros.
      - 28,799
    * - ``mend-e``
      - fedefe1
-     - the mend on ``repair-l``'s extraction (64 SLVT swaps, 58 hold delay cells); its second route had not ended when this row was written
-     - -23.5 on the extraction and estimate (-27.8 before)
-     - -81.4 (register paths), -71.2 (SRAM reads)
-     - +2.9 ps at FF
+     - the mend on ``repair-l``'s extraction (64 SLVT swaps, 58 hold delay cells), routed clean at its second attempt (43.5 minutes, peak 41.8 GB); timed on its own extraction by the port register step
+     - -23.1 (-27.8 before the mend)
+     - -125.7
+     - +4.2 ps at FF
      -
-     - not finished
+     - 0
      -
 
 Records

@@ -40,10 +40,11 @@ detailed route has 0 violations (`route-h`). On its own extraction the
 routed database misses setup by 37.9 ps at SS and hold by 12.1 ps at FF;
 after the repair round's repair and route of every signal net
 (`repair-l`, 0 violations) and the mend's SLVT swaps and hold cells
-(`mend-e`), hold is met and setup is still 23.5 ps short at SS on the
-segment store's SRAM read paths and the register paths into the decision
-registers. The mend's route, the port register step, the final views,
-the ECO and sign-off have not run on this RTL. The figures below of `signoff-n` and `eco-h` are of
+(`mend-e`, routed clean), hold is met and setup is still 23.1 ps short
+at SS on the mended database's extraction, on the segment store's SRAM
+read paths, `axi_wready` into the W gates' enables and one register path
+into `insert_valid_reg`. The port register step's result, the final
+views, the ECO and sign-off have not run on this RTL. The figures below of `signoff-n` and `eco-h` are of
 the layout of 0d5d4c0's RTL (`runs/relayout-a.rst`), whose system reset
 condition misjudged a reset asserted again while the other was held and a
 reset handed from one pin to the other at one edge.
@@ -293,12 +294,16 @@ The block is flat, so there is no flat timing script across levels.
 
 - The layout of this RTL (`runs/relayout-b.rst`) is routed (`route-h`)
   and has been through the repair round's repair and route (`repair-l`),
-  but after the mend (`mend-e`) setup is still 23.5 ps short at SS on the
-  segment store's SRAM read paths into the decision registers and on
-  register paths into them (on `route-h`, `u_resident_m2` is clocked 16 ps
-  after the registers that capture its read data). The port
-  register step, the final views, the kit-update ECO and `make signoff`
-  of both levels from a clean clone have not run on it. The routed rows
+  but after the mend (`mend-e`) setup is still 23.1 ps short at SS on the
+  segment store's SRAM read paths into the decision registers (on
+  `route-h`, `u_resident_m2` is clocked 16 ps after the registers that
+  capture its read data), on `axi_wready` into the W gates' enables
+  (-15.3 ps) and on one register path into `insert_valid_reg`. A timing
+  session with the segment store's SRAM clock strings in SLVT closed the
+  SRAM read paths and left -15.6 ps (`runs/relayout-b.rst`); no flow
+  stage makes that swap yet. The port register step's result, the final
+  views, the kit-update ECO and `make signoff` of both levels from a clean
+  clone have not run on it. The routed rows
   of the targets table are of `make signoff-block` on the layout of
   0d5d4c0's RTL in the working tree with the build cache (`signoff-n`,
   `runs/relayout-a.rst`), and the ECO rows are of the RTL of feae221.
