@@ -1,6 +1,7 @@
 # the mend after a repair round's route: the routed database's last setup and hold misses on its own
 # extraction, fixed on that database with the unchanged nets' wires kept, as the stage before sign-off
 # - setup: cells of failing paths take their SLVT view, which keeps layout and wires
+# - long wires: a buffer midway on each wire of a setup path under a margin that is slower than a limit
 # - slew and capacitance: design repair, for the pins over the limit on the extraction
 # - hold: a delay cell on each failing endpoint pin, legalized with every other cell locked
 # - the new and changed nets are routed by the incremental global and detailed route; a pin of an
@@ -59,6 +60,12 @@ for {set round 1} {$round <= $mend_swap_rounds} {incr round} {
   set worst [lindex [find_timing_paths -path_delay max -scenes ss -group_path_count 1 -sort_by_slack] 0]
   puts [format "mend: round %d, %d cells swapped to SLVT; worst setup at SS %.1f ps" $round $count \
     [get_property $worst slack]]
+}
+set buffered [buffer_long_wires $mend_wire_margin $mend_wire_delay $mend_swap_paths $mend_wire_most $mend_wire_cell]
+if {$buffered} {
+  read_parasitics $mend_dir/frozen.spef
+  set worst [lindex [find_timing_paths -path_delay max -scenes ss -group_path_count 1 -sort_by_slack] 0]
+  puts [format "mend: %d long wires buffered; worst setup at SS %.1f ps" $buffered [get_property $worst slack]]
 }
 repair_design -slew_margin $mend_slew_margin -cap_margin $mend_slew_margin
 for {set pass 1} {$pass <= $mend_hold_passes} {incr pass} {

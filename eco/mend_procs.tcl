@@ -206,3 +206,46 @@ proc free_neighbour_nets {statuses halo} {
   puts "mend: [llength $changed] changed cells; wires of $freed neighbouring nets destroyed"
   return [dict keys $nets]
 }
+
+# a buffer of the given cell before each load pin of a setup path under the margin at SS whose wire from
+# its driver takes more than wire_delay (ps) on the extraction, placed midway between the driver's cell
+# and the load's cell, at most most of them: a long wire's slew at the load slows the load's cell as well,
+# and swaps keep both. The parasitics are stale afterwards, so the caller reads them again
+proc buffer_long_wires {margin wire_delay paths most cell} {
+  set loads {}
+  foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count $paths -endpoint_path_count 1 \
+                  -slack_max $margin -sort_by_slack] {
+    set driver ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {[catch {sta::sta_to_db_pin $pin} iterm] || ![string match *dbITerm* $iterm]} {
+        set driver ""
+        continue
+      }
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [list $iterm $arrival]
+        continue
+      }
+      if {$driver ne "" && [$iterm getIoType] eq "INPUT" && [dict size $loads] < $most
+          && $arrival - [lindex $driver 1] > $wire_delay && ![dict exists $loads [get_full_name $pin]]} {
+        dict set loads [get_full_name $pin] [list $pin [lindex $driver 0] $iterm [expr {$arrival - [lindex $driver 1]}]]
+      }
+      set driver ""
+    }
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {name load} $loads {
+    lassign $load pin from to wire
+    set a [[$from getInst] getBBox]
+    set b [[$to getInst] getBBox]
+    set x [expr {([$a xMin] + [$a xMax] + [$b xMin] + [$b xMax]) / 4.0 / $dbu}]
+    set y [expr {([$a yMin] + [$a yMax] + [$b yMin] + [$b yMax]) / 4.0 / $dbu}]
+    set suffix [regsub -all {[.\[\]/\\]} $name _]_wire
+    insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] -buffer_name $suffix -net_name ${suffix}_net
+    puts [format "mend: %s before %s, whose wire from %s took %.1f ps, at (%.1f, %.1f) um" $cell $name \
+      [[$from getInst] getName] $wire $x $y]
+  }
+  return [dict size $loads]
+}

@@ -8,6 +8,16 @@ set mend_setup_margin 5
 set mend_swap_paths 200
 set mend_swap_rounds 3
 
+# setup after the swaps: a buffer of this cell midway on each wire slower than this (ps) at SS on a path
+# under this margin (ps), at most this many. mend-e left axi_wready 15.6 ps short of the W output gates'
+# enables, 57.7 ps of it on the 141 um wire from the input buffer to the OR3 of the enables, whose slew
+# there (174 ps) made the OR3 take 79.7 ps; that path was over the setup margin before the mend, whose hold
+# cell beside the OR3 had that wire routed again. The margin is the hold cells' setup room
+set mend_wire_margin 30
+set mend_wire_delay 30
+set mend_wire_most 40
+set mend_wire_cell BUFx6f_ASAP7_75t_SL
+
 # slew and capacitance: design repair with this margin (%); the ECO's route left two pins over 320 ps at SS
 # (eco-d: 352.1 ps at place2321/A, 321.4 ps at u_axi_master.r_data_reg[98]_reg/D)
 set mend_slew_margin 5

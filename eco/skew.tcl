@@ -1,5 +1,6 @@
 # the port register step after the mend, one corner a session (eco/skew.sh names it in SKEW_CORNER):
-# the clock buffers on the paths of late port registers take their SLVT view, with the swaps of the
+# the clock buffers on the launch side of failing setup paths, then those on the paths of late port
+# registers, take their SLVT view, with the swaps of the
 # sessions before applied first and the buffers that they refused left out; the list of swaps is the
 # step's output, which eco/finish.tcl applies. One corner a session, since signoff measures each
 # register's clock arrival one corner at a time
@@ -56,6 +57,11 @@ set passes $skew_passes
 if {[info exists ::env(SKEW_PASSES)] && $::env(SKEW_PASSES) ne ""} {
   set passes $::env(SKEW_PASSES)
 }
+# the launch clocks of failing setup paths first, then the port registers, with the launch swaps among
+# the ones already applied
+lassign [advance_launches [expr {$passes == 0 ? 0 : $skew_launch_passes}] $refused $hold_floor $setup_floor \
+  $banned $skew_dir/mended.spef $corner] launched refused
+set prior [concat $prior $launched]
 lassign [advance_port_clocks $regs $prior $refused $port_skew_limit $skew_margin $passes $hold_floor \
   $setup_floor $banned $skew_dir/mended.spef $corner] swaps refused
 set after [skew_status $regs $port_skew_limit]

@@ -7,11 +7,14 @@ proc nominal_arrival {iterm} {
   return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
 }
 
-# the buffers on the clock path of a register, from its leaf up to the clock port, through clock gates
-# and delay cells, which are not listed
+# the buffers on the clock path of a register, clock gate or SRAM, from its leaf up to the clock port,
+# through clock gates and delay cells, which are not listed
 proc clock_buffers {inst} {
   set buffers {}
   set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm clk]
+  }
   if {$iterm eq "NULL"} {
     return {}
   }
@@ -39,6 +42,21 @@ proc slvt_view {inst banned} {
     return ""
   }
   return $view
+}
+
+# the name of the first of buffers (from the leaf up) with an SLVT view that is not refused, before the
+# first that is a key of the dict stop; "" where there is none
+proc lowest_swappable {buffers stop refused banned} {
+  foreach buffer $buffers {
+    set name [$buffer getName]
+    if {[dict exists $stop $name]} {
+      return ""
+    }
+    if {![dict exists $refused $name] && [slvt_view $buffer $banned] ne ""} {
+      return $name
+    }
+  }
+  return ""
 }
 
 # the names that are not keys of the dict refused, in their order
@@ -228,18 +246,9 @@ proc advance_port_clocks {regs prior refused limit margin passes hold_floor setu
       if {[nominal_arrival [$inst findITerm CLK]] - $mean <= $limit - $margin} {
         continue
       }
-      foreach buffer [clock_buffers $inst] {
-        set name [$buffer getName]
-        if {[dict exists $picks $name]} {
-          break
-        }
-        if {[dict exists $refused $name]} {
-          continue
-        }
-        if {[slvt_view $buffer $banned] ne ""} {
-          dict set picks $name 1
-          break
-        }
+      set name [lowest_swappable [clock_buffers $inst] $picks $refused $banned]
+      if {$name ne ""} {
+        dict set picks $name 1
       }
     }
     if {![dict size $picks]} {
@@ -255,6 +264,47 @@ proc advance_port_clocks {regs prior refused limit margin passes hold_floor setu
     set kept [not_refused [concat $kept [dict keys $picks] $advanced] $refused]
     puts "skew: $corner pass $pass, [dict size $picks] swapped, [llength $advanced] other buffers advanced,\
       [llength $back] taken back: [format_status [skew_status $regs $limit]]"
+  }
+  return [list $kept $refused]
+}
+
+# the launch side of the setup paths under 0 at this corner, before the port register passes: for each
+# failing path from a register or an SRAM, up to 20 an endpoint since several SRAMs reach the same
+# registers, the lowest LVT buffer of its launch clock path below the part that it shares with the
+# capture clock path, not refused, takes its SLVT view, in at most passes passes; a swap that leaves an
+# endpoint under its floor is taken back and refused (take_back). Returns the swaps kept and the dict of
+# refused buffers
+proc advance_launches {passes refused hold_floor setup_floor banned spef corner} {
+  set kept {}
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set picks {}
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 2000 -endpoint_path_count 20] {
+      if {[catch {sta::sta_to_db_pin [get_property $path startpoint]} launch] || ![string match *dbITerm* $launch]} {
+        continue
+      }
+      set shared {}
+      if {![catch {sta::sta_to_db_pin [get_property $path endpoint]} capture] && [string match *dbITerm* $capture]} {
+        foreach buffer [clock_buffers [$capture getInst]] {
+          dict set shared [$buffer getName] 1
+        }
+      }
+      set name [lowest_swappable [clock_buffers [$launch getInst]] [dict merge $shared $picks] $refused $banned]
+      if {$name ne ""} {
+        dict set picks $name 1
+      }
+    }
+    if {![dict size $picks]} {
+      break
+    }
+    apply_swaps [dict keys $picks]
+    read_spef $spef
+    set back [take_back [dict keys $picks] $hold_floor $setup_floor $spef]
+    foreach name $back {
+      dict set refused $name 1
+    }
+    set kept [not_refused [concat $kept [dict keys $picks]] $refused]
+    puts "skew: $corner launch pass $pass, [dict size $picks] swapped, [llength $back] taken back: worst setup\
+      [format %.1f [worst_slack -max]] ps, worst hold [format %.1f [worst_slack -min]] ps"
   }
   return [list $kept $refused]
 }

@@ -1,3 +1,10 @@
+# the launch side of setup paths under 0 (eco/skew_procs.tcl: advance_launches), in at most this many passes a
+# corner before the port register passes: on mend-e the segment store's SRAM reads missed setup by up to 23.1 ps
+# at SS, their clock strings of three to four BUFx12f arriving 16 ps after the capturing decision registers,
+# and a session with those 25 buffers in SLVT made the SRAM clocks 14 to 27 ps earlier
+# (runs/relayout-b/sram_clock_probe.txt)
+set skew_launch_passes 8
+
 # the port register step after the mend (eco/skew.sh): the clock buffers on the paths of port registers
 # whose clock arrives more than the limit less this margin (ps) after the flip-flops' mean, at any corner,
 # take their SLVT view, which keeps layout and wires, from the leaf up, in at most this many passes a

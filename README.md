@@ -256,7 +256,7 @@ the ECO's configuration.
 | `make synth` | Yosys synthesis to `build/flow/synth.v` and a cell report |
 | `make floorplan`, `pdn`, `scan`, `place` | one OpenROAD script a stage, each writing its database in `build/flow` |
 | `make cts`, `groute`, `route`, `finish`, `gds` | clock trees and repair, global and detailed routing, the final views (the repair round's, below), GDS |
-| `make repair` | the repair round after routing on `route.odb` (`eco/`), whose final views are the chain's `final.odb`: useful skew on failing gated launches (a clock gate fed one buffer earlier) and captures (delay cells), design, setup and hold repair on parasitics extracted in a session of their own (`eco/extract.tcl`), a delay cell on each hold endpoint that repair leaves inside its margin, design repair, hold repair and design repair again, a new route of every signal net (`eco/route.tcl`), the mend of the last misses on the routed database's extraction with the changed nets routed again (`eco/mend.sh`, `runs/mend-a.rst`), the port register step's SLVT views for the clock buffers above late port registers (`eco/skew.sh`, `runs/skew-a.rst`), fill and the final views in `build/flow/repair` (`runs/repair-h.rst`) |
+| `make repair` | the repair round after routing on `route.odb` (`eco/`), whose final views are the chain's `final.odb`: useful skew on failing gated launches (a clock gate fed one buffer earlier) and captures (delay cells), design, setup and hold repair on parasitics extracted in a session of their own (`eco/extract.tcl`), a delay cell on each hold endpoint that repair leaves inside its margin, design repair, hold repair and design repair again, a new route of every signal net (`eco/route.tcl`), the mend of the last misses on the routed database's extraction (SLVT views on failing paths, a buffer midway on each slow wire of a path within 30 ps, hold cells) with the changed nets routed again (`eco/mend.sh`, `runs/mend-a.rst`), the port register step's SLVT views for the clock buffers on the launch side of failing setup paths and above late port registers (`eco/skew.sh`, `runs/skew-a.rst`), fill and the final views in `build/flow/repair` (`runs/repair-h.rst`) |
 | `make eco-final` | the kit-update ECO on the frozen `final.odb`: the updated kit derived by `eco/kit_update.py` into `build/eco/kit`, then the same repair round and mend with the banned cells swapped and the updated layer RC and extraction rules, to `build/eco/final.odb` and its GDS |
 | `make eco-estimate` | one net's placement estimate under the flow's layer RC and under the updated kit's (`eco/estimate_check.tcl`, `runs/kit-rc-a.rst`) |
 | `make layer-fit` | wire capacitance per layer fitted to the extracted loads of the final database's worst paths (`runs/layer-fit-a.rst`) |
