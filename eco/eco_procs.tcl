@@ -97,7 +97,8 @@ proc report_path_classes {file title} {
           }
         }
         if {$worst eq ""} {
-          set path [lindex [find_timing_paths {*}$arguments -path_delay $delay -scenes $corner -group_path_count 1] 0]
+          set path [lindex [find_timing_paths {*}$arguments -path_delay $delay -scenes $corner -group_path_count 1 \
+            -sort_by_slack] 0]
           set worst [expr {$path eq "" ? "none" : [get_property $path slack]}]
         }
         set worst [expr {$worst eq "none" ? $worst : [format %.1f $worst]}]
@@ -167,14 +168,13 @@ proc gate_registers {gate} {
   return $registers
 }
 
-# worst setup slack at SS of the endpoints under a slack limit (ps) behind each clock gate: a dict of gate name to slack
-proc failing_gates {limit} {
-  set block [ord::get_db_block]
+# worst setup slack at SS of the paths under a slack limit (ps) whose endpoint (side endpoint) or startpoint
+# (side startpoint) is a register behind a clock gate: a dict of gate name to slack
+proc failing_gates {limit {side endpoint}} {
   set gates {}
   foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 5000 -endpoint_path_count 1 \
                   -slack_max $limit -sort_by_slack] {
-    if {[catch {sta::sta_to_db_pin [get_property $path endpoint]} pin] || $pin eq "NULL" || $pin eq ""
-        || ![string match *dbITerm* $pin]} {
+    if {[catch {sta::sta_to_db_pin [get_property $path $side]} pin] || ![string match *dbITerm* $pin]} {
       continue
     }
     set gate [register_gate [$pin getInst]]
@@ -202,27 +202,34 @@ proc register_cells {names} {
   return $cells
 }
 
-# worst setup slack at SS of the paths that the registers below a gate launch to registers elsewhere
-proc launch_slack {gate registers} {
+# worst setup slack at SS of the paths that registers launch to registers elsewhere (side -from, count paths
+# an endpoint) or capture from registers elsewhere (side -to)
+proc own_path_slack {registers side count} {
   set own {}
   foreach name $registers {
     dict set own $name 1
   }
+  set far [expr {$side eq "-from" ? "endpoint" : "startpoint"}]
   set worst 1e9
-  set cells [register_cells $registers]
-  if {[llength $registers] == 0 || [llength $cells] != [llength $registers]} {
-    puts "eco: [$gate getName] has [llength $registers] registers, [llength $cells] found by name; left alone"
-    return -1e9
-  }
-  foreach path [find_timing_paths -from $cells -path_delay max -scenes ss -group_path_count 500 \
-                  -endpoint_path_count 1 -sort_by_slack] {
-    if {![catch {sta::sta_to_db_pin [get_property $path endpoint]} pin] && [string match *dbITerm* $pin]
+  foreach path [find_timing_paths $side [register_cells $registers] -path_delay max -scenes ss -group_path_count 500 \
+                  -endpoint_path_count $count -sort_by_slack] {
+    if {![catch {sta::sta_to_db_pin [get_property $path $far]} pin] && [string match *dbITerm* $pin]
         && [dict exists $own [[$pin getInst] getName]]} {
       continue
     }
     set worst [expr {min($worst, [get_property $path slack])}]
   }
   return $worst
+}
+
+# worst setup slack at SS of the paths that the registers below a gate launch to registers elsewhere
+proc launch_slack {gate registers} {
+  set cells [register_cells $registers]
+  if {[llength $registers] == 0 || [llength $cells] != [llength $registers]} {
+    puts "eco: [$gate getName] has [llength $registers] registers, [llength $cells] found by name; left alone"
+    return -1e9
+  }
+  return [own_path_slack $registers -from 1]
 }
 
 # useful skew: a gate whose registers capture failing paths gets delay cells on its clock input, one at a
@@ -282,27 +289,14 @@ proc mend_hold_endpoints {cell margin room most} {
     insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $suffix -net_name ${suffix}_net
     incr mended
   }
-  set worst [lindex [find_timing_paths -path_delay min -scenes ff -group_path_count 1] 0]
+  set worst [lindex [find_timing_paths -path_delay min -scenes ff -group_path_count 1 -sort_by_slack] 0]
   puts [format "eco: %d hold endpoints within %.0f ps mended with %s, %d left (no room or a port); worst hold at FF %.1f ps" \
     $mended $margin $cell $skipped [get_property $worst slack]]
 }
 
 # worst setup slack at SS of the paths that the registers below a gate capture from registers elsewhere
 proc capture_slack {registers} {
-  set own {}
-  foreach name $registers {
-    dict set own $name 1
-  }
-  set worst 1e9
-  foreach path [find_timing_paths -to [register_cells $registers] -path_delay max -scenes ss -group_path_count 500 \
-                  -endpoint_path_count 5 -sort_by_slack] {
-    if {![catch {sta::sta_to_db_pin [get_property $path startpoint]} pin] && [string match *dbITerm* $pin]
-        && [dict exists $own [[$pin getInst] getName]]} {
-      continue
-    }
-    set worst [expr {min($worst, [get_property $path slack])}]
-  }
-  return $worst
+  return [own_path_slack $registers -to 5]
 }
 
 # useful skew on the launch side: a gate whose registers launch failing paths takes its clock one buffer
@@ -311,24 +305,8 @@ proc capture_slack {registers} {
 # launch, so that the worse of the two improves; a buffer that drives the gate alone is left as it is
 proc advance_launch_gates {limit} {
   set block [ord::get_db_block]
-  set gates {}
-  foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 5000 -endpoint_path_count 1 \
-                  -slack_max $limit -sort_by_slack] {
-    if {[catch {sta::sta_to_db_pin [get_property $path startpoint]} pin] || ![string match *dbITerm* $pin]} {
-      continue
-    }
-    set gate [register_gate [$pin getInst]]
-    if {$gate eq ""} {
-      continue
-    }
-    set name [$gate getName]
-    set slack [get_property $path slack]
-    if {![dict exists $gates $name] || $slack < [dict get $gates $name]} {
-      dict set gates $name $slack
-    }
-  }
   set advanced 0
-  dict for {name launch} $gates {
+  dict for {name launch} [failing_gates $limit startpoint] {
     set gate [$block findInst $name]
     set clock [$gate findITerm CLK]
     set leaf [$clock getNet]

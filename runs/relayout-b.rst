@@ -300,3 +300,62 @@ block's register-to-output paths had +5.6 ps on the mend's estimate;
 whether a later clock at those gates leaves their output paths room has
 not been timed. The swap is a change of threshold voltage on routed cells
 and needs no new route; no flow stage makes it yet.
+
+Slow wires in the mend and launch clocks in the port register step
+===================================================================
+
+The W gates' path on ``mend-e``'s extraction runs from the input buffer
+of ``axi_wready`` (``input6996``, at 174.1, 161.2 um by the north edge)
+to the ``OR3`` of the enables (``_115725_``, at 213.2, 59.4 um), a wire
+of 141 um that takes 57.7 ps with a slew of 174 ps at SS, after which
+the ``OR3`` takes 79.7 ps. The mend's own session, which loads SS and FF
+together, gave that path +15.3 ps before the mend, where a session with
+SS alone gave -15.3 ps. The whole difference is in the input delay's
+reference clock (367.7 ps against 397.6 ps): the interface constraints
+take their reference pin from ``at_mean_arrival`` of the sign-off
+command's ``sdc.tcl``, which picks the register nearest the mean at
+every loaded corner, so with FF loaded too the reference at SS is about
+30 ps earlier. The mend therefore judges input and output paths more
+kindly than sign-off, which loads one corner at a time; the port
+register step's sessions load one corner each and agree with sign-off.
+The project's cell views hold LVT and SLVT only (``flow/corner_liberty.tcl``),
+so the mend has no faster threshold voltage to give cells that are SLVT
+already.
+
+96ea3db adds two steps to the repair round:
+
+- The mend (``buffer_long_wires`` in ``eco/mend_procs.tcl``), after its
+  SLVT rounds, puts a ``BUFx6f_ASAP7_75t_SL`` midway between driver and
+  load on each wire slower than 30 ps at SS on a setup path within 30 ps
+  of failing, up to 40 (``eco/mend_settings.tcl``).
+- The port register step (``advance_launches`` in ``eco/skew_procs.tcl``),
+  before its port register passes, gives the lowest LVT buffer on the
+  launch clock of each failing setup path, below the part that the
+  launch and capture clocks share, its SLVT view, up to 20 paths an
+  endpoint and 8 passes, with the step's floors and take-backs.
+
+A trial of the second in one timing session at SS on ``mend-e``'s
+database (one path an endpoint; not a flow stage) took setup from -23.1
+ps to -15.3 ps in six passes with hold at +4.7 ps. It swapped the
+buffers of ``u_resident_m2``'s SRAM clock string (``_1``, ``_2`` and
+``_3``), two of ``u_resident_m3``'s, one of ``u_open_m3``'s, two
+buffers near the ``clk`` root (``clkbuf_0__066189_`` and
+``clkbuf_1_1__f__066189_``) and the port pass's
+``clkbuf_leaf_546_clk_regs``. ``read_select`` into ``insert_valid_reg``
+went to +1.2 ps; the W gates and ``u_open_m3``'s read data into
+``dec_offset`` (-9.5 ps) were left, the latter because only one path an
+endpoint was followed, which is why the step follows 20.
+
+``mend-f``, the mend of 96ea3db on ``repair-l``'s routed database,
+swapped 62 cells to SLVT in its first round and 2 in its second (worst
+-23.5 ps at SS on its estimate), buffered 21 wires, among them
+``input6996`` to ``_115725_/A`` (57.7 ps) and ``place4957`` to
+``_085924_/A1`` (64.9 ps) and 19 wires of output buffers of
+``axi_wdata`` type (35 to 92 ps), and added 59 hold cells (worst hold
++2.9 ps at FF on its estimate): 82 changed cells and 3,156 nets around
+them freed for the route. Its first route stopped on
+``u_park_queue.entry_fingerprint[1004]_reg/SE`` (DRT-1231), as
+``mend-e``'s had; the second attempt had 10,491 violations after its
+initial route (20.4 minutes, peak 41.4 GB) and 7,611 in its first
+iteration when the machine stopped. ``mend-f`` has no result, and the
+build folder did not survive the machine.

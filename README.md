@@ -387,22 +387,10 @@ The block is flat, so there is no flat timing script across levels.
   skew (177 of 903) and the own clock check (spread 151.4 ps, insertion
   465.1 ps, the SRAM clocks 105.1 ps early); both follow the frozen
   block's tree.
-- `report_path_classes` (`eco/eco_procs.tcl`) gives a class with no
-  failing endpoint the slack of the first path group's worst path, not the
-  class's own, and `mend_hold_endpoints` prints its "worst hold at FF" the
-  same way (for example +468.3 ps for reg-to-reg setup in
-  `runs/mend-a/eco_after.txt`); only its failing counts and totals, and
-  the worst of a class that fails, are read in the records. The fix
-  changes the round's input hash, so it waits for the next run of the
-  round, as do the near-copies below.
 - `eco/eco.tcl` locks, legalizes and frees changed nets inline where
   `eco/mend_procs.tcl` has procedures for it (`legalize_changed`,
   `free_changed_nets`), and `eco/route.tcl` checks its route as
   `write_if_routed` does.
-- `eco/eco_procs.tcl` has two pairs of near-copies (`failing_gates` and
-  the gate search of `advance_launch_gates`, `launch_slack` and
-  `capture_slack`); folding them changes the round's input hash, so it
-  waits for the next run of the round.
 - Mutants: 28 of 30 and 19 of 20 in control in the bench and mutants run
   `mutants-a` (`runs/mutants-a.rst`), against 27 of 30 in `signoff-j`.
   Survivor 1 holds a sequence-number bit of one decision-queue entry at 0,
