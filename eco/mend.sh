@@ -1,14 +1,23 @@
 #!/bin/sh
 # the mend after a repair round's route (eco/mend.tcl) with its extraction first, repeated while its
 # detailed route stops on a pin without an access point (DRT-1231): each attempt also destroys the wire
-# of the net of every pin that the stops so far named; OPENROAD names the command that runs a script
+# of the net of every pin that the stops so far named; OPENROAD names the command that runs a script.
+# The pins named are kept with the routed database's checksum, and a mend of the same routed database
+# starts with them (a stopped mend, run again, skips the attempts that its pins cost).
 set -u
 round=$ECO_DIR
 dir=$round/mend
 logs=$round/logs
 attempts=4
 mkdir -p "$dir" "$logs"
-: > "$dir/access_pins.txt"
+start_sum=$(sha256sum < "$round/routed.odb")
+if [ ! -f "$dir/access_pins.base" ] || [ "$(cat "$dir/access_pins.base")" != "$start_sum" ]; then
+  : > "$dir/access_pins.txt"
+  echo "$start_sum" > "$dir/access_pins.base"
+fi
+if [ -s "$dir/access_pins.txt" ]; then
+  echo "mend: starting with $(wc -l < "$dir/access_pins.txt") pins that a mend of this routed database named"
+fi
 ECO_DIR=$dir ECO_START=$round/routed.odb $OPENROAD eco/extract.tcl > "$logs/mend_extract.log" 2>&1 \
   || { tail -n 30 "$logs/mend_extract.log"; exit 1; }
 attempt=1

@@ -377,7 +377,9 @@ The block is flat, so there is no flat timing script across levels.
   `make`, and the stage does not find such pins before the route. It now
   records every pin that a stop names (`runs/mend-c.rst`: on the frozen
   block, whose stop named one pin, it wrote the same mended database
-  byte for byte); the ECO level has not run with it. The nets
+  byte for byte); the ECO level has not run with it. The pins are kept
+  with the routed database's checksum, so a mend stopped and run again
+  on the same routed database starts with them. The nets
   that the mend adds, the hold cells' among them, are timed in the mend
   without wire parasitics: `read_parasitics` estimates every net and then
   reads the extraction, which drops the estimates (`runs/mend-b.rst`);
