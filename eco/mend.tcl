@@ -44,7 +44,7 @@ set statuses [placement_statuses]
 set signatures [net_signatures]
 
 # the routed database's extraction (eco/extract.tcl, run before this session by eco/mend.sh, names its
-# output frozen.spef); new nets get an estimate from their placement
+# output frozen.spef); nets that it does not name, the mend's new nets, are timed without wire parasitics
 read_parasitics $mend_dir/frozen.spef
 report_path_classes $reports/mend_before.txt "routed database on the round's extraction, before the mend"
 
@@ -71,7 +71,7 @@ repair_design -slew_margin $mend_slew_margin -cap_margin $mend_slew_margin
 for {set pass 1} {$pass <= $mend_hold_passes} {incr pass} {
   mend_hold_endpoints $mend_hold_cell $mend_hold_margin $mend_hold_setup_room $mend_hold_most
 }
-report_path_classes $reports/mend_estimate.txt "mended database on the round's extraction and the new nets' estimate"
+report_path_classes $reports/mend_estimate.txt "mended database on the round's extraction, its new nets without wire parasitics"
 
 legalize_changed $statuses
 set freed [free_changed_nets $signatures]

@@ -32,7 +32,8 @@ proc swap_path_vt {margin paths banned} {
   return [dict size $insts]
 }
 
-# the placement estimate for new nets and the extraction in spef for the others, at both corners
+# the extraction in spef at both corners; reading it drops the placement estimate made first, so nets that
+# it does not name, the mend's new nets among them, are timed with their pins' load and no wire (mend-b)
 proc read_parasitics {spef} {
   estimate_parasitics -placement
   foreach corner {ss ff} {

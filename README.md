@@ -382,8 +382,8 @@ The block is flat, so there is no flat timing script across levels.
   on the same routed database starts with them. The nets
   that the mend adds, the hold cells' among them, are timed in the mend
   without wire parasitics: `read_parasitics` estimates every net and then
-  reads the extraction, which drops the estimates (`runs/mend-b.rst`);
-  `eco/mend.tcl` says otherwise. The extraction after the route judges
+  reads the extraction, which drops the estimates (`runs/mend-b.rst`).
+  The extraction after the route judges
   them.
 - The kit-update ECO of 7a5c427 (`eco-g`) misses only the port register
   skew (177 of 903) and the own clock check (spread 151.4 ps, insertion
