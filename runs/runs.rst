@@ -725,6 +725,42 @@ routing overflow (share of tiles). Area is standard cells and macros.
      -
      - 0
      -
+   * - ``mend-f``
+     - 96ea3db
+     - the mend on ``repair-l``'s extraction with slow wires buffered (64 SLVT swaps, 21 wires, 59 hold delay cells); its second route attempt (7,611 violations in the first iteration) stopped with the machine, so it has no result
+     - -23.5 on its estimate
+     -
+     - +2.9 ps at FF on its estimate
+     -
+     - not ended
+     -
+   * - ``place-i``
+     - 96ea3db
+     - placement on a new machine, with an empty build folder; the figures of ``place-h``
+     - -19.0
+     - -144.2
+     - not timed
+     - 1.39%
+     - not run
+     -
+   * - ``cts-n``
+     - 454ca89
+     - clock tree, useful skew and repair with the folded repair procedures; the figures of ``cts-m``
+     - -3.6
+     - -4.7
+     - -95.0 ps (a scan input)
+     - not run
+     - not run
+     - 28,523
+   * - ``groute-k``
+     - 454ca89
+     - global route and repair; the figures of ``groute-j``
+     - +1.6
+     - 0
+     - +5.7 ps
+     - 0
+     - not run
+     - 28,759
 
 Records
 =======
