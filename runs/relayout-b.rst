@@ -359,3 +359,67 @@ them freed for the route. Its first route stopped on
 initial route (20.4 minutes, peak 41.4 GB) and 7,611 in its first
 iteration when the machine stopped. ``mend-f`` has no result, and the
 build folder did not survive the machine.
+
+The flow again on a new machine
+===============================
+
+The build folder did not survive the machine, so the whole flow ran
+again from synthesis, through ``make`` with 8 threads on cores 0 to 7,
+on a machine of the same kind. Placement (``place-i``), the tree stage
+(``cts-n``, with the repair procedures folded in 454ca89) and global
+route (``groute-k``) give the figures of ``place-h``, ``cts-m`` and
+``groute-j`` to the hundredth of a picosecond. The detailed route does
+not repeat: ``route-i`` had 46,303, 7,600, 5,994, 191, 11 and then 0
+violations after each iteration (``route-h``: 46,713, 7,625, 6,411,
+247, 0), 795,356 um of wire, 95.6 minutes, peak 39.1 GB.
+
+The repair round's first step on ``route-i`` (``repair-m``), on its own
+extraction before any repair (``eco_recover.txt``; the classes without a
+failing endpoint now show their own worst path):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check and corner
+     - Worst (ps)
+     - Failing endpoints
+     - Total (ps)
+   * - setup at SS, register paths
+     - -52.2
+     - 46
+     - -538.0
+   * - setup at SS, SRAM read paths
+     - -10.6
+     - 3
+     - -27.7
+   * - setup at SS, inputs and outputs
+     - +21.7 and +11.4
+     - 0
+     -
+   * - hold at SS, inputs
+     - -7.3
+     - 1
+     - -7.3
+   * - hold at FF, register paths
+     - -9.3
+     - 4
+     - -21.6
+   * - hold at FF, inputs
+     - -6.1
+     - 2
+     - -8.0
+   * - hold at FF, SRAM writes
+     - -8.9
+     - 3
+     - -12.3
+
+Every failing register path starts at ``u_segment_store.read_select[7]``,
+as on ``route-h``, into ``insert_valid_reg`` (-52.2 ps; ``route-h``:
+-37.9 ps) and the lookup's held and decision registers. The step delayed
+three clock gates for useful skew (``u_lookup.u_held_gate.u_icg`` by two
+``HB1xp67``, both copies of the decision gate by one), mended 14 hold
+endpoints with a delay cell, added 391 cells, removed 1, resized 18 and
+swapped 66 in threshold voltage alone, with 854 nets to route again. On
+its estimate after the repairs (``eco_repaired.txt``) setup is -7.2 ps
+on ``u_resident_m2``'s read data into ``dec_offset[2]`` and hold +10.0
+ps (``repair-l``: -27.0 and +10.0).
