@@ -423,3 +423,10 @@ swapped 66 in threshold voltage alone, with 854 nets to route again. On
 its estimate after the repairs (``eco_repaired.txt``) setup is -7.2 ps
 on ``u_resident_m2``'s read data into ``dec_offset[2]`` and hold +10.0
 ps (``repair-l``: -27.0 and +10.0).
+
+The round's route of every signal net of the repaired database
+(``eco/route.tcl``) ended with 0 violations after 99.6 minutes (45,827,
+7,808, 6,145, 193, 8, 2 and then 0 after each iteration), peak 39.1 GB,
+795,854 um of wire. The mend of 0a4b736 (``mend-g``) started on it; the
+session had to end before its route, so ``mend-g``, the port register
+step, the final views and sign-off have no result on this layout.

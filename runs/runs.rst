@@ -761,6 +761,24 @@ routing overflow (share of tiles). Area is standard cells and macros.
      - 0
      - not run
      - 28,759
+   * - ``route-i``
+     - 454ca89
+     - detailed route of ``groute-k`` on a new machine: 0 violations after 95.6 minutes, peak 39.1 GB (does not repeat ``route-h``); timed by the repair round on its own extraction
+     - -52.2
+     - -538.0 (and -27.7 on SRAM reads)
+     - -9.3 ps at FF
+     - 0
+     - 0
+     - 28,760
+   * - ``repair-m``
+     - 454ca89
+     - the repair round's repair of ``route-i`` (3 gates delayed for useful skew, 391 cells added) and its route of every signal net: 0 violations after 99.6 minutes, peak 39.1 GB
+     - -7.2 on the repair's estimate
+     - -16.9
+     - +10.0 ps
+     -
+     - 0
+     - 28,801
 
 Records
 =======
@@ -797,4 +815,4 @@ Records
 * ``kit-rc-a.rst``: the kit update's layer RC scaled from the flow's own, with one net's estimate under both.
 * ``func-b.rst``: the system reset condition judged by the held reset's history, on the bench (with ``rtl-o`` and ``rtl-p``).
 * ``relayout-a.rst``: the frozen block laid out again on the repaired RTL (with ``place-g``, ``cts-i``, ``groute-f``, ``route-f``, ``repair-k``, ``mend-d``, ``skew-d``, ``signoff-m``, ``signoff-n`` and ``eco-h``).
-* ``relayout-b.rst``: the frozen block laid out again after the system reset repair, clock buffers held in the repairs and useful skew at the tree stage (with ``place-h``, ``cts-j`` to ``cts-m``, ``groute-g`` to ``groute-j``, ``route-g``, ``route-h``, ``repair-l`` and ``mend-e``).
+* ``relayout-b.rst``: the frozen block laid out again after the system reset repair, clock buffers held in the repairs and useful skew at the tree stage (with ``place-h``, ``cts-j`` to ``cts-m``, ``groute-g`` to ``groute-k``, ``place-i``, ``cts-n``, ``route-g`` to ``route-i``, ``repair-l``, ``repair-m`` and ``mend-e`` to ``mend-g``).

@@ -43,8 +43,15 @@ after the repair round's repair and route of every signal net
 (`mend-e`, routed clean), hold is met and setup is still 23.1 ps short
 at SS on the mended database's extraction, on the segment store's SRAM
 read paths, `axi_wready` into the W gates' enables and one register path
-into `insert_valid_reg`. The port register step's result, the final
-views, the ECO and sign-off have not run on this RTL. The figures below of `signoff-n` and `eco-h` are of
+into `insert_valid_reg`. The build folder did not survive its machine:
+on a new one the flow repeats placement, the tree stage and global route
+to the hundredth of a picosecond, but not the detailed route (`route-i`,
+0 violations), which on its own extraction misses setup by 52.2 ps at SS
+and hold by 9.3 ps at FF; the repair round's repair (-7.2 ps on its
+estimate) and route (`repair-m`, 0 violations) followed. The mend that
+buffers slow wires and the port register step that swaps launch clock
+buffers (96ea3db) have not completed on any route. The final views, the
+ECO and sign-off have not run on this RTL. The figures below of `signoff-n` and `eco-h` are of
 the layout of 0d5d4c0's RTL (`runs/relayout-a.rst`), whose system reset
 condition misjudged a reset asserted again while the other was held and a
 reset handed from one pin to the other at one edge.
@@ -292,16 +299,19 @@ The block is flat, so there is no flat timing script across levels.
 
 ## Open
 
-- The layout of this RTL (`runs/relayout-b.rst`) is routed (`route-h`)
-  and has been through the repair round's repair and route (`repair-l`),
-  but after the mend (`mend-e`) setup is still 23.1 ps short at SS on the
+- The layout of this RTL (`runs/relayout-b.rst`) is routed (`route-h`,
+  and on a new machine `route-i`) and has been through the repair round's
+  repair and route (`repair-l`, `repair-m`), but after the mend
+  (`mend-e`, on `repair-l`) setup is still 23.1 ps short at SS on the
   segment store's SRAM read paths into the decision registers (on
   `route-h`, `u_resident_m2` is clocked 16 ps after the registers that
   capture its read data), on `axi_wready` into the W gates' enables
   (-15.3 ps) and on one register path into `insert_valid_reg`. A timing
   session with the segment store's SRAM clock strings in SLVT closed the
-  SRAM read paths and left -15.6 ps (`runs/relayout-b.rst`); no flow
-  stage makes that swap yet. The port register step's result, the final
+  SRAM read paths and left -15.6 ps (`runs/relayout-b.rst`); the port
+  register step of 96ea3db makes such swaps for failing launch paths and
+  the mend of 96ea3db buffers slow wires such as `axi_wready`'s, but
+  neither has completed on a routed database. The port register step's result, the final
   views, the kit-update ECO and `make signoff` of both levels from a clean
   clone have not run on it. The routed rows
   of the targets table are of `make signoff-block` on the layout of
