@@ -427,6 +427,39 @@ ps (``repair-l``: -27.0 and +10.0).
 The round's route of every signal net of the repaired database
 (``eco/route.tcl``) ended with 0 violations after 99.6 minutes (45,827,
 7,808, 6,145, 193, 8, 2 and then 0 after each iteration), peak 39.1 GB,
-795,854 um of wire. The mend of 0a4b736 (``mend-g``) started on it; the
-session had to end before its route, so ``mend-g``, the port register
-step, the final views and sign-off have no result on this layout.
+795,854 um of wire. The mend of 0a4b736 (``mend-g``) timed it on its own
+extraction (``mend_before.txt``, SS and FF in one session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check and corner
+     - ``repair-m`` (ps, failing, total)
+     - ``repair-l``, for comparison
+   * - setup at SS, register paths
+     - -4.5, 9, -26.2
+     - -27.8, 11, -141.3
+   * - setup at SS, SRAM read paths
+     - -4.5, 3, -9.0
+     - -25.1, 6, -80.7
+   * - setup at SS, register to output
+     - +1.3
+     - -7.4, 3, -12.2
+   * - hold at SS, inputs
+     - -18.6, 3, -23.8
+     - -4.3, 1
+   * - hold at FF, register paths
+     - -12.2, 3, -16.9
+     - -4.2, 1
+   * - hold at FF, inputs
+     - -23.2, 52, -232.4
+     - -19.8, 31, -102.8
+   * - hold at FF, SRAM writes
+     - -12.2, 3, -16.9
+     - -4.2, 1
+
+Setup at SS is 23 ps better than on ``repair-l`` and hold at the inputs
+worse; input setup in this session reads +52.9 ps, about 30 ps kinder
+than sign-off would read it (see above). The session had to end before
+the mend's route, so ``mend-g``, the port register step, the final views
+and sign-off have no result on this layout.

@@ -48,7 +48,9 @@ on a new one the flow repeats placement, the tree stage and global route
 to the hundredth of a picosecond, but not the detailed route (`route-i`,
 0 violations), which on its own extraction misses setup by 52.2 ps at SS
 and hold by 9.3 ps at FF; the repair round's repair (-7.2 ps on its
-estimate) and route (`repair-m`, 0 violations) followed. The mend that
+estimate) and route (`repair-m`, 0 violations) followed, and on its own
+extraction that route misses setup by 4.5 ps at SS (12 endpoints) and
+hold by 23.2 ps at FF (52 inputs) before the mend. The mend that
 buffers slow wires and the port register step that swaps launch clock
 buffers (96ea3db) have not completed on any route. The final views, the
 ECO and sign-off have not run on this RTL. The figures below of `signoff-n` and `eco-h` are of
