@@ -49,7 +49,7 @@ to the hundredth of a picosecond, but not the detailed route (`route-i`,
 0 violations), which on its own extraction misses setup by 52.2 ps at SS
 and hold by 9.3 ps at FF; the repair round's repair (-7.2 ps on its
 estimate) and route (`repair-m`, 0 violations) followed, and on its own
-extraction that route misses setup by 4.5 ps at SS (12 endpoints) and
+extraction that route misses setup by 4.5 ps at SS and
 hold by 23.2 ps at FF (52 inputs) before the mend. The mend that
 buffers slow wires and the port register step that swaps launch clock
 buffers (96ea3db) have not completed on any route. The final views, the
