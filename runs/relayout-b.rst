@@ -460,6 +460,14 @@ extraction (``mend_before.txt``, SS and FF in one session):
 
 Setup at SS is 23 ps better than on ``repair-l`` and hold at the inputs
 worse; input setup in this session reads +52.9 ps, about 30 ps kinder
-than sign-off would read it (see above). The session had to end before
-the mend's route, so ``mend-g``, the port register step, the final views
-and sign-off have no result on this layout.
+than sign-off would read it (see above). ``mend-g`` then swapped 26
+cells to SLVT in one round, buffered 14 slow wires (13 of them into
+output buffers, 44 to 88 ps at SS) and put delay cells on 98
+hold endpoints in three passes: 115 changed cells, 216 changed nets and
+4,464 nets around them to route. On its own estimate
+(``mend_estimate.txt``, its new nets without wire parasitics) setup at
+SS is -4.5 ps on 3 SRAM read endpoints, which SLVT swaps of data cells
+do not reach, and +20.1 ps to the outputs; hold is +1.7 ps at FF. The
+session had to end during the mend's route, so ``mend-g``, the port
+register step, the final views and sign-off have no result on this
+layout.

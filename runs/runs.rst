@@ -779,6 +779,15 @@ routing overflow (share of tiles). Area is standard cells and macros.
      -
      - 0
      - 28,801
+   * - ``mend-g``
+     - 0a4b736
+     - the mend on ``repair-m``'s extraction (26 SLVT swaps, 14 slow wires buffered, 98 hold delay cells, 115 changed cells); its route did not end before the session had to
+     - -4.5 on its estimate (-4.5 before the mend)
+     - -9.0
+     - +1.7 ps at FF on its estimate (-23.2 before)
+     -
+     - not ended
+     -
 
 Records
 =======

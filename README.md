@@ -50,7 +50,10 @@ to the hundredth of a picosecond, but not the detailed route (`route-i`,
 and hold by 9.3 ps at FF; the repair round's repair (-7.2 ps on its
 estimate) and route (`repair-m`, 0 violations) followed, and on its own
 extraction that route misses setup by 4.5 ps at SS and
-hold by 23.2 ps at FF (52 inputs) before the mend. The mend that
+hold by 23.2 ps at FF (52 inputs) before the mend; the mend's own
+estimate after its swaps, wire buffers and hold cells (`mend-g`) is
+setup -4.5 ps at SS on 3 SRAM read endpoints and hold +1.7 ps at FF, and
+its route had not ended when the session stopped. The mend that
 buffers slow wires and the port register step that swaps launch clock
 buffers (96ea3db) have not completed on any route. The final views, the
 ECO and sign-off have not run on this RTL. The figures below of `signoff-n` and `eco-h` are of
