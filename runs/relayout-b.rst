@@ -467,7 +467,7 @@ hold endpoints in three passes: 115 changed cells, 216 changed nets and
 4,464 nets around them to route. On its own estimate
 (``mend_estimate.txt``, its new nets without wire parasitics) setup at
 SS is -4.5 ps on 3 SRAM read endpoints, which SLVT swaps of data cells
-do not reach, and +20.1 ps to the outputs; hold is +1.7 ps at FF. The
-session had to end during the mend's route, so ``mend-g``, the port
+do not reach, and +20.1 ps to the outputs; hold is +1.7 ps at FF. Its
+route had not ended when this record was written, so ``mend-g``, the port
 register step, the final views and sign-off have no result on this
 layout.

@@ -781,7 +781,7 @@ routing overflow (share of tiles). Area is standard cells and macros.
      - 28,801
    * - ``mend-g``
      - 0a4b736
-     - the mend on ``repair-m``'s extraction (26 SLVT swaps, 14 slow wires buffered, 98 hold delay cells, 115 changed cells); its route did not end before the session had to
+     - the mend on ``repair-m``'s extraction (26 SLVT swaps, 14 slow wires buffered, 98 hold delay cells, 115 changed cells); its route had not ended when this row was written
      - -4.5 on its estimate (-4.5 before the mend)
      - -9.0
      - +1.7 ps at FF on its estimate (-23.2 before)

@@ -53,7 +53,7 @@ extraction that route misses setup by 4.5 ps at SS and
 hold by 23.2 ps at FF (52 inputs) before the mend; the mend's own
 estimate after its swaps, wire buffers and hold cells (`mend-g`) is
 setup -4.5 ps at SS on 3 SRAM read endpoints and hold +1.7 ps at FF, and
-its route had not ended when the session stopped. The mend that
+its route had not ended when this status was written. The mend that
 buffers slow wires and the port register step that swaps launch clock
 buffers (96ea3db) have not completed on any route. The final views, the
 ECO and sign-off have not run on this RTL. The figures below of `signoff-n` and `eco-h` are of
