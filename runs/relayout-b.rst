@@ -471,3 +471,56 @@ do not reach, and +20.1 ps to the outputs; hold is +1.7 ps at FF. Its
 route had not ended when this record was written, so ``mend-g``, the port
 register step, the final views and sign-off have no result on this
 layout.
+
+The flow on a third machine
+===========================
+
+The build folder did not survive the next machine either, so the flow
+ran again from synthesis at 48e223e, ``make signoff-block`` with 8
+threads on cores 0 to 7. Placement (``place-j``), the tree stage
+(``cts-o``) and global route (``groute-l``) again give the figures of
+``place-i``, ``cts-n`` and ``groute-k`` to the hundredth of a
+picosecond. The detailed route (``route-j``) again differs from the
+route before it: 46,260, 7,475, 6,194, 263, 16, 3 and then 0 violations
+after each iteration, 795,282 um of wire, 69.2 minutes, peak 38.8 GB.
+
+The repair round's first step (``repair-n``) on its own extraction,
+before any repair (``eco_recover.txt``), beside ``route-i``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check and corner
+     - ``route-j`` (ps, failing, total)
+     - ``route-i``
+   * - setup at SS, register paths
+     - -49.4, 40, -394.0
+     - -52.2, 46, -538.0
+   * - setup at SS, SRAM read paths
+     - -13.3, 3, -35.0
+     - -10.6, 3, -27.7
+   * - setup at SS, inputs and outputs
+     - +23.8 and +12.3
+     - +21.7 and +11.4
+   * - hold at SS, inputs
+     - -6.7, 1
+     - -7.3, 1
+   * - hold at FF, register paths
+     - -8.9, 4, -22.8
+     - -9.3, 4, -21.6
+   * - hold at FF, inputs
+     - -6.2, 2, -8.4
+     - -6.1, 2, -8.0
+   * - hold at FF, SRAM writes
+     - -8.3, 3, -14.0
+     - -8.9, 3, -12.3
+
+The worst register paths start at ``u_segment_store.read_select[7]``
+into ``insert_valid_reg``, as on both earlier routes. The step delayed
+the same three clock gates for useful skew (``u_lookup.u_held_gate``
+by two ``HB1xp67``, both copies of the decision gate by one), added 426
+cells, resized 27, swapped 72 in threshold voltage alone and moved 19,
+with 980 nets to route again. On its estimate after the repairs
+(``eco_repaired.txt``) setup is -11.9 ps at SS on ``u_resident_m2``'s
+read data into ``dec_offset[2]`` (``repair-m``: -7.2 ps) and hold +10.0
+ps.

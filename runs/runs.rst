@@ -788,6 +788,42 @@ routing overflow (share of tiles). Area is standard cells and macros.
      -
      - not ended
      -
+   * - ``place-j``
+     - 48e223e
+     - placement on a third machine, with an empty build folder; the figures of ``place-i``
+     - -19.0
+     - -144.2
+     - not timed
+     - 1.39%
+     - not run
+     -
+   * - ``cts-o``
+     - 48e223e
+     - clock tree, useful skew and repair; the figures of ``cts-n``
+     - -3.6
+     - -4.7
+     - -95.0 ps (a scan input)
+     - not run
+     - not run
+     - 28,523
+   * - ``groute-l``
+     - 48e223e
+     - global route and repair; the figures of ``groute-k``
+     - +1.6
+     - 0
+     - +5.7 ps
+     - 0
+     - not run
+     - 28,759
+   * - ``route-j``
+     - 48e223e
+     - detailed route of ``groute-l``: 0 violations after 69.2 minutes, peak 38.8 GB (does not repeat ``route-i``); timed by the repair round on its own extraction
+     - -49.4
+     - -394.0 (and -35.0 on SRAM reads)
+     - -8.9 ps at FF
+     - 0
+     - 0
+     - 28,760
 
 Records
 =======
