@@ -524,3 +524,46 @@ with 980 nets to route again. On its estimate after the repairs
 (``eco_repaired.txt``) setup is -11.9 ps at SS on ``u_resident_m2``'s
 read data into ``dec_offset[2]`` (``repair-m``: -7.2 ps) and hold +10.0
 ps.
+
+The round's route of every signal net (``eco/route.tcl``) ended with 0
+violations after 61.0 minutes of detailed route (46,456, 7,769, 6,139,
+258, 8, 1, 1 and then 0 after each iteration), peak 39.1 GB, 795,740 um
+of wire. The mend (``mend-h``, code of 48e223e) timed it on its own
+extraction (``mend_before.txt``, SS and FF in one session) and then
+estimated its changes (``mend_estimate.txt``, new nets without wire
+parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check and corner
+     - before the mend (ps, failing, total)
+     - ``mend-h``'s estimate
+   * - setup at SS, register paths
+     - -22.1, 5, -71.2
+     - -14.1, 5, -50.6
+   * - setup at SS, SRAM read paths
+     - -16.3, 5, -61.8
+     - -14.1, 5, -50.6
+   * - setup at SS, register to output
+     - -1.0, 2, -1.2
+     - +18.5
+   * - hold at SS, inputs
+     - -7.7, 2, -9.8
+     - +16.3
+   * - hold at FF, register paths
+     - -3.9, 5, -14.1
+     - +5.1
+   * - hold at FF, inputs
+     - -18.1, 25, -124.3
+     - +2.3
+   * - hold at FF, SRAM writes
+     - -3.9, 3, -7.8
+     - +5.5
+
+Every failing setup endpoint is an SRAM read path (the register class
+counts them too). ``mend-h`` swapped 16 cells to SLVT in two rounds,
+buffered 14 slow wires (12 of them into output buffers, 38 to 95 ps at
+SS) and put delay cells on 80 hold endpoints in three passes (2 left, at
+ports or without room): 96 changed cells, 185 changed nets and 3,677
+nets around them to route.
