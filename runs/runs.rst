@@ -824,6 +824,15 @@ routing overflow (share of tiles). Area is standard cells and macros.
      - 0
      - 0
      - 28,760
+   * - ``repair-n``
+     - 48e223e
+     - the repair round's repair of ``route-j`` (3 gates delayed for useful skew, 426 cells added) and its route of every signal net: 0 violations after 61.0 minutes, peak 39.1 GB
+     - -11.9 on the repair's estimate
+     - -33.6
+     - +10.0 ps
+     -
+     - 0
+     - 28,804
 
 Records
 =======
