@@ -567,3 +567,9 @@ buffered 14 slow wires (12 of them into output buffers, 38 to 95 ps at
 SS) and put delay cells on 80 hold endpoints in three passes (2 left, at
 ports or without room): 96 changed cells, 185 changed nets and 3,677
 nets around them to route.
+
+``mend-h``'s first route attempt stopped after 28 minutes on
+``spill_beat_data[149]_reg/SE`` (DRT-1231); the second, with that pin's
+net freed too, routed clean (12,179, 838, 463, 14 and then 0 violations
+after each iteration, 33.2 minutes of detailed route, peak 41.6 GB,
+795,835 um of wire). The whole mend took 83 minutes.

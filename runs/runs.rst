@@ -833,6 +833,15 @@ routing overflow (share of tiles). Area is standard cells and macros.
      -
      - 0
      - 28,804
+   * - ``mend-h``
+     - 48e223e
+     - the mend on ``repair-n``'s extraction (16 SLVT swaps, 14 slow wires buffered, 80 hold delay cells, 96 changed cells); routed clean at its second attempt (33.2 minutes, peak 41.6 GB), the first having stopped on a pin without an access point
+     - -14.1 on its estimate (-22.1 before the mend)
+     - -50.6
+     - +2.3 ps at FF on its estimate (-18.1 before)
+     -
+     - 0
+     -
 
 Records
 =======
@@ -869,4 +878,4 @@ Records
 * ``kit-rc-a.rst``: the kit update's layer RC scaled from the flow's own, with one net's estimate under both.
 * ``func-b.rst``: the system reset condition judged by the held reset's history, on the bench (with ``rtl-o`` and ``rtl-p``).
 * ``relayout-a.rst``: the frozen block laid out again on the repaired RTL (with ``place-g``, ``cts-i``, ``groute-f``, ``route-f``, ``repair-k``, ``mend-d``, ``skew-d``, ``signoff-m``, ``signoff-n`` and ``eco-h``).
-* ``relayout-b.rst``: the frozen block laid out again after the system reset repair, clock buffers held in the repairs and useful skew at the tree stage (with ``place-h``, ``cts-j`` to ``cts-m``, ``groute-g`` to ``groute-k``, ``place-i``, ``cts-n``, ``route-g`` to ``route-i``, ``repair-l``, ``repair-m`` and ``mend-e`` to ``mend-g``).
+* ``relayout-b.rst``: the frozen block laid out again after the system reset repair, clock buffers held in the repairs and useful skew at the tree stage (with ``place-h`` to ``place-j``, ``cts-j`` to ``cts-o``, ``groute-g`` to ``groute-l``, ``route-g`` to ``route-j``, ``repair-l`` to ``repair-n`` and ``mend-e`` to ``mend-h``).
