@@ -573,3 +573,20 @@ nets around them to route.
 net freed too, routed clean (12,179, 838, 463, 14 and then 0 violations
 after each iteration, 33.2 minutes of detailed route, peak 41.6 GB,
 795,835 um of wire). The whole mend took 83 minutes.
+
+The port register step (``skew-e``, ``eco/skew.sh`` of 48e223e) timed
+the mended database on its own extraction, one corner a session. At SS
+before the step: worst setup -22.9 ps, worst hold +9.5 ps, no port
+register late and 31 early (earliest -63.2 ps from the mean of 366.1 ps,
+against 47.15 ps); at TT and FF none late or early (setup +72.7 and
++118.5 ps, hold +8.1 and +4.4 ps). The eight launch passes at SS gave
+17 clock buffers their SLVT view and took the worst setup to -7.9 ps,
+where the last three gained nothing; the port register pass at SS added
+two swaps and the second sweep's launch pass one, 20 in all, kept at
+every corner with no refusal (the third sweep only checks). They are 7
+buffers of the SRAM clock strings (``u_resident_m2``, ``u_resident_m3``,
+``u_open_m2``, ``u_open_m3``), 5 of the trees of the gated clock nets
+``_066189_`` and ``_066207_``, and 8 of the ``clk`` tree
+(``skew/swaps.txt``). After the step: setup -7.9 ps at SS, hold +9.7
+ps at SS, +8.1 ps at TT and +4.4 ps at FF; the 31 early port registers
+at SS are left (earliest -62.6 ps), since the step only advances clocks.

@@ -842,6 +842,15 @@ routing overflow (share of tiles). Area is standard cells and macros.
      -
      - 0
      -
+   * - ``skew-e``
+     - 48e223e
+     - the port register step on ``mend-h``'s extraction, one corner a session: 20 clock buffers in SLVT (7 of the SRAM clock strings), no refusal; 31 early port registers left at SS
+     - -7.9 on its estimate (-22.9 before the step)
+     - not read
+     - +4.4 ps at FF, +9.7 ps at SS on its estimate
+     -
+     -
+     -
 
 Records
 =======
@@ -878,4 +887,4 @@ Records
 * ``kit-rc-a.rst``: the kit update's layer RC scaled from the flow's own, with one net's estimate under both.
 * ``func-b.rst``: the system reset condition judged by the held reset's history, on the bench (with ``rtl-o`` and ``rtl-p``).
 * ``relayout-a.rst``: the frozen block laid out again on the repaired RTL (with ``place-g``, ``cts-i``, ``groute-f``, ``route-f``, ``repair-k``, ``mend-d``, ``skew-d``, ``signoff-m``, ``signoff-n`` and ``eco-h``).
-* ``relayout-b.rst``: the frozen block laid out again after the system reset repair, clock buffers held in the repairs and useful skew at the tree stage (with ``place-h`` to ``place-j``, ``cts-j`` to ``cts-o``, ``groute-g`` to ``groute-l``, ``route-g`` to ``route-j``, ``repair-l`` to ``repair-n`` and ``mend-e`` to ``mend-h``).
+* ``relayout-b.rst``: the frozen block laid out again after the system reset repair, clock buffers held in the repairs and useful skew at the tree stage (with ``place-h`` to ``place-j``, ``cts-j`` to ``cts-o``, ``groute-g`` to ``groute-l``, ``route-g`` to ``route-j``, ``repair-l`` to ``repair-n`` ``mend-e`` to ``mend-h`` and ``skew-e``).
