@@ -32,34 +32,36 @@ reset's own history (interface specification, order table;
 flip-flop of its own, and `axi_awaddr[8:0]` and `axi_araddr[8:0]` are
 constant zero. The frozen block is laid out again from synthesis on this
 RTL, inside the frozen outline (`runs/relayout-b.rst`), and its kit-update
-ECO follows. On this layout the tree stage now holds the clock buffers in
+ECO follows. On this layout the tree stage holds the clock buffers in
 its repairs and takes useful skew before setup repair: global route after
-repair gives setup +1.6 ps at SS and hold +5.7 ps (`groute-j`), with the
-`clk` arrivals spread over 179.6 ps and 530.6 ps of insertion, and its
-detailed route has 0 violations (`route-h`). On its own extraction the
-routed database misses setup by 37.9 ps at SS and hold by 12.1 ps at FF;
-after the repair round's repair and route of every signal net
-(`repair-l`, 0 violations) and the mend's SLVT swaps and hold cells
-(`mend-e`, routed clean), hold is met and setup is still 23.1 ps short
-at SS on the mended database's extraction, on the segment store's SRAM
-read paths, `axi_wready` into the W gates' enables and one register path
-into `insert_valid_reg`. The build folder did not survive its machine:
-on a new one the flow repeats placement, the tree stage and global route
-to the hundredth of a picosecond, but not the detailed route (`route-i`,
-0 violations), which on its own extraction misses setup by 52.2 ps at SS
-and hold by 9.3 ps at FF; the repair round's repair (-7.2 ps on its
-estimate) and route (`repair-m`, 0 violations) followed, and on its own
-extraction that route misses setup by 4.5 ps at SS and
-hold by 23.2 ps at FF (52 inputs) before the mend; the mend's own
-estimate after its swaps, wire buffers and hold cells (`mend-g`) is
-setup -4.5 ps at SS on 3 SRAM read endpoints and hold +1.7 ps at FF, and
-its route had not ended when this status was written. The mend that
-buffers slow wires and the port register step that swaps launch clock
-buffers (96ea3db) have not completed on any route. The final views, the
-ECO and sign-off have not run on this RTL. The figures below of `signoff-n` and `eco-h` are of
-the layout of 0d5d4c0's RTL (`runs/relayout-a.rst`), whose system reset
-condition misjudged a reset asserted again while the other was held and a
-reset handed from one pin to the other at one edge.
+repair gives setup +1.6 ps at SS and hold +5.7 ps (`groute-l`, as
+`groute-j` and `groute-k` before it), with the `clk` arrivals spread over
+179.6 ps and 530.6 ps of insertion. The detailed route does not repeat
+from run to run. The latest, `route-j` (0 violations), misses setup by
+49.4 ps at SS and hold by 8.9 ps at FF on its own extraction; after the
+repair round's repair and route of every signal net (`repair-n`, 0
+violations) it misses setup by 22.1 ps at SS and hold by 18.1 ps at FF
+(25 inputs). The mend (`mend-h`: 16 SLVT swaps, 14 slow wires buffered,
+80 hold cells) routed clean at its second attempt, and the port register
+step on its extraction (`skew-e`, one corner a session) gave 20 clock
+buffers their SLVT view, 7 of them on the SRAM clock strings: setup
+-7.9 ps at SS (-22.9 ps before the step), hold +4.4 ps at FF and +9.7 ps
+at SS, no port register late, and 31 early at SS (earliest -62.6 ps
+against 47.15 ps). The final views of this layout, their sign-off, the
+ECO and `make signoff` of both levels had not run when this status was
+written. The build folder did not survive the last two changes of
+machine, and the frozen block took 5 hours 20 minutes from synthesis to
+the end of the port register step with 8 threads here (`skew-e`'s
+figures are of the step's own timing of the mended extraction, not of
+sign-off). The last finished layouts with a sign-off run are these: the
+figures below of `signoff-n` (a7131a1) and `eco-h` are of the layout of
+0d5d4c0's RTL (`runs/relayout-a.rst`), whose system reset condition
+misjudged a reset asserted again while the other was held and a reset
+handed from one pin to the other at one edge; the ECO figures of `eco-g`
+(7a5c427) are of the layout of feae221's RTL, whose views hold all five
+faults that the repairs above mend, and whose ECO estimated new wires
+with the platform's layer RC scaled rather than the flow's
+(`runs/kit-rc-a.rst`).
 
 The new frozen block (`signoff-n`: `make signoff-block` with 8 threads in
 the working tree of a7131a1, with the build cache, after `make repair`
@@ -304,24 +306,19 @@ The block is flat, so there is no flat timing script across levels.
 
 ## Open
 
-- The layout of this RTL (`runs/relayout-b.rst`) is routed (`route-h`,
-  and on a new machine `route-i`) and has been through the repair round's
-  repair and route (`repair-l`, `repair-m`), but after the mend
-  (`mend-e`, on `repair-l`) setup is still 23.1 ps short at SS on the
-  segment store's SRAM read paths into the decision registers (on
-  `route-h`, `u_resident_m2` is clocked 16 ps after the registers that
-  capture its read data), on `axi_wready` into the W gates' enables
-  (-15.3 ps) and on one register path into `insert_valid_reg`. A timing
-  session with the segment store's SRAM clock strings in SLVT closed the
-  SRAM read paths and left -15.6 ps (`runs/relayout-b.rst`); the port
-  register step of 96ea3db makes such swaps for failing launch paths and
-  the mend of 96ea3db buffers slow wires such as `axi_wready`'s, but
-  neither has completed on a routed database. The port register step's result, the final
-  views, the kit-update ECO and `make signoff` of both levels from a clean
-  clone have not run on it. The routed rows
-  of the targets table are of `make signoff-block` on the layout of
-  0d5d4c0's RTL in the working tree with the build cache (`signoff-n`,
-  `runs/relayout-a.rst`), and the ECO rows are of the RTL of feae221.
+- The layout of this RTL (`runs/relayout-b.rst`) has been through the
+  repair round, the mend and the port register step (`route-j`,
+  `repair-n`, `mend-h`, `skew-e`), but on the step's own timing of the
+  mended extraction setup is still 7.9 ps short at SS, after 7 buffers
+  of the segment store's SRAM clock strings and 13 other clock buffers
+  took their SLVT view, and 31 port registers sit early at SS (earliest
+  -62.6 ps from the mean against 47.15 ps), which a step that only
+  advances clocks does not mend. Its final views, their sign-off, the
+  kit-update ECO and `make signoff` of both levels from a clean clone
+  have not run on it. The routed rows of the targets table are of
+  `make signoff-block` on the layout of 0d5d4c0's RTL in the working
+  tree with the build cache (`signoff-n`, `runs/relayout-a.rst`), and
+  the ECO rows are of the RTL of feae221.
 - The placement of this RTL misses setup by 19.0 ps with ideal clocks
   (`place-h`) on the SRAM read paths into the decision registers, where
   the layout of 0d5d4c0's RTL had +24.7 ps: the worst of them passes one
