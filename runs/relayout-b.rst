@@ -590,3 +590,15 @@ buffers of the SRAM clock strings (``u_resident_m2``, ``u_resident_m3``,
 (``skew/swaps.txt``). After the step: setup -7.9 ps at SS, hold +9.7
 ps at SS, +8.1 ps at TT and +4.4 ps at FF; the 31 early port registers
 at SS are left (earliest -62.6 ps), since the step only advances clocks.
+
+A timing session of its own at SS on the mended database with the 20
+swaps applied and the mended extraction read (the step's settings: the
+functional SDC, the scan enable free, scan inputs cut for setup) reads
+the worst setup as -5.4 ps, on ``axi_wready`` into the enable of
+``u_axi_master.g_w_out[6].u_gate.u_icg``, and -4.0 ps into
+``g_w_out[2]``'s; every SRAM read path meets (``dec_offset[2]_reg``
++1.0 ps). The mend's buffer on ``input6996``'s wire to ``_115725_/A``
+did not close the input path at SS on one-corner timing, as the mend's
+two-corner session reads input setup kinder (see above). The step
+reported -7.9 ps for the same database; where the two readings part was
+not traced when this record was written.
