@@ -45,7 +45,8 @@ violations) it misses setup by 22.1 ps at SS and hold by 18.1 ps at FF
 80 hold cells) routed clean at its second attempt, and the port register
 step on its extraction (`skew-e`, one corner a session) gave 20 clock
 buffers their SLVT view, 7 of them on the SRAM clock strings: setup
--7.9 ps at SS (-22.9 ps before the step), hold +4.4 ps at FF and +9.7 ps
+-7.9 ps at SS (-22.9 ps before the step; a timing session of its own
+reads -5.4 ps, on `axi_wready` into the W gates' enables), hold +4.4 ps at FF and +9.7 ps
 at SS, no port register late, and 31 early at SS (earliest -62.6 ps
 against 47.15 ps). The final views of this layout, their sign-off, the
 ECO and `make signoff` of both levels had not run when this status was
@@ -308,10 +309,12 @@ The block is flat, so there is no flat timing script across levels.
 
 - The layout of this RTL (`runs/relayout-b.rst`) has been through the
   repair round, the mend and the port register step (`route-j`,
-  `repair-n`, `mend-h`, `skew-e`), but on the step's own timing of the
-  mended extraction setup is still 7.9 ps short at SS, after 7 buffers
-  of the segment store's SRAM clock strings and 13 other clock buffers
-  took their SLVT view, and 31 port registers sit early at SS (earliest
+  `repair-n`, `mend-h`, `skew-e`), but on one-corner timing of the
+  mended extraction setup is still short at SS on `axi_wready` into the
+  W gates' enables (-7.9 ps in the step, -5.4 ps in a timing session of
+  its own; the SRAM read paths meet once 7 buffers of the segment
+  store's SRAM clock strings and 13 other clock buffers take their SLVT
+  view), and 31 port registers sit early at SS (earliest
   -62.6 ps from the mean against 47.15 ps), which a step that only
   advances clocks does not mend. Its final views, their sign-off, the
   kit-update ECO and `make signoff` of both levels from a clean clone
