@@ -602,3 +602,22 @@ did not close the input path at SS on one-corner timing, as the mend's
 two-corner session reads input setup kinder (see above). The step
 reported -7.9 ps for the same database; where the two readings part was
 not traced when this record was written.
+
+The finish (``eco/finish.tcl``: the 20 swaps, fill and the final views)
+took 4 minutes. Its own report (``final_summary.txt``, extraction of
+the final database) gives setup -3.0 ps on ``axi_wready`` into
+``u_axi_master.g_w_out[6].u_gate.u_icg/ENA`` and -1.6 ps into
+``g_w_out[2]``'s, TNS -4.6 ps, and every register and SRAM read path
+met (``dec_offset[2]_reg`` +1.0 ps); hold +4.4 ps; 28,811 um2 of cells
+and macros. ``runs/relayout-b/final.png`` is the final database
+(``make build/flow/reports/final.png``, the reduced copy). Of the
+project's own checks that ``make signoff-block`` runs beside the
+command, ``check_floorplan``, ``check_cells``, ``reset_sim`` passed and
+``clock_tree`` failed: ``clk`` insertion 503.9 ps and spread 179.5 ps
+over 22,286 flip-flops (limits 460 ps and 60 ps), the SRAMs from 88.8
+ps before to 10.9 ps after the flip-flops' mean (within 100 and 20),
+``rclk`` 184.3 ps and 12.2 ps (within 300 and 120). The command's run
+on it (``signoff-o``) had passed lock, size, structure, design, bench,
+equiv, coverage, crossings, placement, gatesim and lvs, and had not
+ended, when this record was written; ``scan_shift`` had not ended
+either.

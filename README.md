@@ -48,11 +48,14 @@ buffers their SLVT view, 7 of them on the SRAM clock strings: setup
 -7.9 ps at SS (-22.9 ps before the step; a timing session of its own
 reads -5.4 ps, on `axi_wready` into the W gates' enables), hold +4.4 ps at FF and +9.7 ps
 at SS, no port register late, and 31 early at SS (earliest -62.6 ps
-against 47.15 ps). The final views of this layout, their sign-off, the
-ECO and `make signoff` of both levels had not run when this status was
-written. The build folder did not survive the last two changes of
-machine, and the frozen block took 5 hours 20 minutes from synthesis to
-the end of the port register step with 8 threads here (`skew-e`'s
+against 47.15 ps). The finish's own report on the final database gives
+setup -3.0 ps at SS on `axi_wready` into the W gates' enables, every
+register and SRAM read path met, and hold +4.4 ps; the own clock check
+fails on `clk` insertion (503.9 ps) and spread (179.5 ps). Its sign-off
+run (`signoff-o`) had not ended, and the ECO and `make signoff` of both
+levels had not run, when this status was written. The build folder did not survive the last two changes of
+machine, and the frozen block took 5 hours 25 minutes from synthesis to
+the final views with 8 threads here (`skew-e`'s
 figures are of the step's own timing of the mended extraction, not of
 sign-off). The last finished layouts with a sign-off run are these: the
 figures below of `signoff-n` (a7131a1) and `eco-h` are of the layout of
@@ -314,11 +317,12 @@ The block is flat, so there is no flat timing script across levels.
   W gates' enables (-7.9 ps in the step, -5.4 ps in a timing session of
   its own; the SRAM read paths meet once 7 buffers of the segment
   store's SRAM clock strings and 13 other clock buffers take their SLVT
-  view), and 31 port registers sit early at SS (earliest
-  -62.6 ps from the mean against 47.15 ps), which a step that only
-  advances clocks does not mend. Its final views, their sign-off, the
-  kit-update ECO and `make signoff` of both levels from a clean clone
-  have not run on it. The routed rows of the targets table are of
+  view; -3.0 ps in the finish's report of the final database), and 31
+  port registers sit early at SS (earliest -62.6 ps from the mean
+  against 47.15 ps), which a step that only advances clocks does not
+  mend. Its final views are written, but their sign-off, the kit-update
+  ECO and `make signoff` of both levels from a clean clone have not
+  completed on it. The routed rows of the targets table are of
   `make signoff-block` on the layout of 0d5d4c0's RTL in the working
   tree with the build cache (`signoff-n`, `runs/relayout-a.rst`), and
   the ECO rows are of the RTL of feae221.
