@@ -616,8 +616,18 @@ command, ``check_floorplan``, ``check_cells``, ``reset_sim`` passed and
 ``clock_tree`` failed: ``clk`` insertion 503.9 ps and spread 179.5 ps
 over 22,286 flip-flops (limits 460 ps and 60 ps), the SRAMs from 88.8
 ps before to 10.9 ps after the flip-flops' mean (within 100 and 20),
-``rclk`` 184.3 ps and 12.2 ps (within 300 and 120). The command's run
-on it (``signoff-o``) had passed lock, size, structure, design, bench,
-equiv, coverage, crossings, placement, gatesim and lvs, and had not
-ended, when this record was written; ``scan_shift`` had not ended
-either.
+``rclk`` 184.3 ps and 12.2 ps (within 300 and 120). ``scan_shift`` passed.
+
+The command's run on it (``signoff-o``, ``make signoff-block
+SIGNOFF_FLAGS=--record`` with 8 threads at 48e223e) had not ended when
+this record was written. Of its groups, lock, size, structure, design,
+bench, equiv, coverage, crossings, placement, gatesim, lvs, grid, power,
+macros, mutants, parasitics, electrical, corners, drc, ir, rtl,
+exceptions, constrained and sdc passed. Slack failed on one item of 36,
+setup at SS in func: -7.8 ps on ``axi_wready`` into
+``u_axi_master.g_w_out[6].u_gate.u_icg/ENA``, 2 of 47,068 endpoints,
+14.2 ps in all; every hold item passed, in both modes. Clocks failed
+on port skew at SS: 31 of 903 port registers over 47.15 ps from the
+mean of 365.5 ps, worst ``m_axis_tdata[28]_reg`` at 302.9 ps (62.6 ps
+early), as the port register step had measured. Frozen, routing,
+antenna, rebuilt, levels, goals, faults and record had not reported.

@@ -851,6 +851,15 @@ routing overflow (share of tiles). Area is standard cells and macros.
      -
      -
      -
+   * - ``signoff-o``
+     - 48e223e
+     - ``make signoff-block`` on the final database after ``skew-e`` (fill and final views in 4 minutes); not ended when this row was written: 24 groups passed, slack and clocks failed (31 of 903 port registers early at SS), frozen, routing, antenna, rebuilt, levels, goals, faults and record not reported
+     - -7.8 (2 endpoints, ``axi_wready`` into the W gates' enables)
+     - -14.2
+     - met in both modes
+     -
+     - drc passed
+     - 28,811
 
 Records
 =======
@@ -887,4 +896,4 @@ Records
 * ``kit-rc-a.rst``: the kit update's layer RC scaled from the flow's own, with one net's estimate under both.
 * ``func-b.rst``: the system reset condition judged by the held reset's history, on the bench (with ``rtl-o`` and ``rtl-p``).
 * ``relayout-a.rst``: the frozen block laid out again on the repaired RTL (with ``place-g``, ``cts-i``, ``groute-f``, ``route-f``, ``repair-k``, ``mend-d``, ``skew-d``, ``signoff-m``, ``signoff-n`` and ``eco-h``).
-* ``relayout-b.rst``: the frozen block laid out again after the system reset repair, clock buffers held in the repairs and useful skew at the tree stage (with ``place-h`` to ``place-j``, ``cts-j`` to ``cts-o``, ``groute-g`` to ``groute-l``, ``route-g`` to ``route-j``, ``repair-l`` to ``repair-n`` ``mend-e`` to ``mend-h`` and ``skew-e``).
+* ``relayout-b.rst``: the frozen block laid out again after the system reset repair, clock buffers held in the repairs and useful skew at the tree stage (with ``place-h`` to ``place-j``, ``cts-j`` to ``cts-o``, ``groute-g`` to ``groute-l``, ``route-g`` to ``route-j``, ``repair-l`` to ``repair-n`` ``mend-e`` to ``mend-h``, ``skew-e`` and ``signoff-o``).

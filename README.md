@@ -52,8 +52,14 @@ against 47.15 ps). The finish's own report on the final database gives
 setup -3.0 ps at SS on `axi_wready` into the W gates' enables, every
 register and SRAM read path met, and hold +4.4 ps; the own clock check
 fails on `clk` insertion (503.9 ps) and spread (179.5 ps). Its sign-off
-run (`signoff-o`) had not ended, and the ECO and `make signoff` of both
-levels had not run, when this status was written. The build folder did not survive the last two changes of
+run (`signoff-o`, `make signoff-block` at 48e223e) had not ended when
+this status was written; by then 24 of its groups had passed (frozen,
+routing, antenna, rebuilt, levels, goals, faults and record had not
+reported), slack
+failed on setup at SS in func (-7.8 ps, `axi_wready` into the W gates'
+enables, 2 endpoints), with hold met in both modes, and clocks on port
+skew at SS (31 of 903 port registers early, worst 62.6 ps from the
+mean). The ECO and `make signoff` of both levels had not run. The build folder did not survive the last two changes of
 machine, and the frozen block took 5 hours 25 minutes from synthesis to
 the final views with 8 threads here (`skew-e`'s
 figures are of the step's own timing of the mended extraction, not of
