@@ -154,6 +154,7 @@ check-floorplan:
 
 check: check-floorplan
 	python3 scripts/check_cells.py $(FLOW_DIR)/synth.v
+	python3 scripts/test_spef_merge.py
 	if [ -f $(FLOW_DIR)/place.v ]; then python3 scripts/check_cells.py $(FLOW_DIR)/place.v; fi
 
 # the whole sign-off: rebuild to GDS, the command in every group and both modes, and the project's own checks

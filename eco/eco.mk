@@ -51,7 +51,7 @@ $(1)/routed.odb: $(1)/route.hash
 	$$(call logged,$(call round_env,$(1),$(2),$(3)) $$(OPENROAD) eco/route.tcl)
 
 $(1)/mend.hash: $(ROUTE_FLOW) flow/corner_liberty.tcl eco/extract.tcl eco/mend.sh eco/mend_decide.tcl eco/mend.tcl \
-  eco/mend_procs.tcl eco/mend_settings.tcl \
+  eco/mend_procs.tcl eco/mend_settings.tcl eco/spef_merge.py \
   eco/eco_procs.tcl $(4) $(1)/routed.odb FORCE
 	$$(hash_inputs)
 $(1)/mended.odb: $(1)/mend.hash

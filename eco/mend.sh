@@ -1,6 +1,6 @@
 #!/bin/sh
-# the mend after a repair round's route: its extraction, its choices one corner a session
-# (eco/mend_decide.tcl), then eco/mend.tcl, which makes them and routes, repeated while its
+# the mend after a repair round's route: its extraction, its choices one corner a session, each judged on
+# the wires it adds (eco/mend_decide.tcl), then eco/mend.tcl, which makes them and routes, repeated while its
 # detailed route stops on a pin without an access point (DRT-1231): each attempt also destroys the wire
 # of the net of every pin that the stops so far named; OPENROAD names the command that runs a script.
 # The pins named are kept with the routed database's checksum, and a mend of the same routed database
@@ -21,12 +21,54 @@ if [ -s "$dir/access_pins.txt" ]; then
 fi
 ECO_DIR=$dir ECO_START=$round/routed.odb $OPENROAD eco/extract.tcl > "$logs/mend_extract.log" 2>&1 \
   || { tail -n 30 "$logs/mend_extract.log"; exit 1; }
-# the changes, chosen one corner a session: setup at SS, then hold at FF after the SS session's changes
-rm -f "$dir/setup_changes.tcl" "$dir/setup_room.txt" "$dir/hold_changes.tcl"
-for corner in SS FF; do
-  log=$logs/mend_$corner.log
-  MEND_CORNER=$corner $OPENROAD eco/mend_decide.tcl > "$log" 2>&1 || { tail -n 30 "$log"; exit 1; }
+# the changes, chosen one corner a session: setup at SS, then hold at FF after the SS session's changes,
+# then the hold cells' setup at SS; a session that rejects a change on the wires it adds exits with 3 and
+# runs again without it (eco/mend_decide.tcl), and a hold cell rejected at SS_CHECK sends the mend back to
+# the FF session
+rm -f "$dir/setup_changes.tcl" "$dir/setup_room.txt" "$dir/hold_changes.tcl" "$dir/rejected.txt"
+session() {
+  corner=$1
+  tries=6
+  try=1
+  while :; do
+    log=$logs/mend_${corner}_$try.log
+    MEND_CORNER=$corner $OPENROAD eco/mend_decide.tcl > "$log" 2>&1
+    code=$?
+    grep '^mend: ' "$log"
+    if [ "$code" -eq 0 ]; then
+      return 0
+    fi
+    if [ "$code" -ne 3 ]; then
+      tail -n 30 "$log"
+      exit 1
+    fi
+    try=$((try + 1))
+    if [ "$try" -gt "$tries" ]; then
+      echo "mend: the $corner session still rejected changes after $tries runs"
+      exit 1
+    fi
+  done
+}
+session SS
+checks=1
+while :; do
+  session FF
+  log=$logs/mend_SS_CHECK_$checks.log
+  MEND_CORNER=SS_CHECK $OPENROAD eco/mend_decide.tcl > "$log" 2>&1
+  code=$?
   grep '^mend: ' "$log"
+  if [ "$code" -eq 0 ]; then
+    break
+  fi
+  if [ "$code" -ne 3 ]; then
+    tail -n 30 "$log"
+    exit 1
+  fi
+  checks=$((checks + 1))
+  if [ "$checks" -gt 4 ]; then
+    echo "mend: the hold cells' setup check still rejected cells after 4 runs"
+    exit 1
+  fi
 done
 attempt=1
 while :; do

@@ -1,11 +1,13 @@
 # the mend after a repair round's route: the routed database's last setup and hold misses on its own
 # extraction, fixed on that database with the unchanged nets' wires kept, as the stage before sign-off
 # - setup, chosen at SS alone (eco/mend_decide.tcl): cells of failing paths take their SLVT view, which
-#   keeps layout and wires, or a larger size, and a buffer goes midway on each wire of a setup path under
-#   a margin that is slower than a limit
+#   keeps layout and wires, a buffer goes midway on each wire of a setup path under a margin that is slower
+#   than a limit, and a clock gate whose enable is still short takes a delay cell on its clock; a buffer or
+#   delay cell is kept only where the timing with its wires estimated gains
 # - slew and capacitance: design repair, for the pins over the limit on the extraction
-# - hold, chosen at FF alone (eco/mend_decide.tcl): a delay cell on each failing endpoint pin; every new
-#   cell is legalized with every other cell locked
+# - hold, chosen at FF alone (eco/mend_decide.tcl): a delay cell on each failing endpoint pin whose setup
+#   at SS, with the cells' wires estimated, keeps a floor; every new cell is legalized with every other
+#   cell locked
 # - the new and changed nets are routed by the incremental global and detailed route; a pin of an
 #   unchanged net that the router finds without an access point (DRT-1231) stops it, and the next
 #   attempt (eco/mend.sh) destroys that net's wire too
@@ -37,8 +39,9 @@ set signatures [net_signatures]
 
 # the changes that the one-corner sessions chose (eco/mend_decide.tcl), replayed in their order after
 # the incremental route's start: the setup session's swaps and wire buffers, design repair for slew and
-# capacitance on the routed database's extraction, then the hold session's delay cells. Nets that the
-# extraction does not name, the mend's new nets, are timed without wire parasitics
+# capacitance on the routed database's extraction, then the hold session's delay cells. Here nets that
+# the extraction does not name, the mend's new nets, are timed without wire parasitics; the decision
+# sessions judged them with their placement estimate
 global_route -start_incremental
 source $mend_dir/setup_changes.tcl
 read_parasitics $mend_dir/frozen.spef

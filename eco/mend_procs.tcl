@@ -41,6 +41,51 @@ proc read_round_constraints {} {
   set_false_path -setup -from [get_ports scan_in*]
 }
 
+# the changes that an earlier decision session of this mend judged on the wires they add and rejected
+# (reject_change), each a kind and a key, read from file at a session's start; a session that rejects a
+# change ends with exit code 3, and eco/mend.sh runs it again, so that no session keeps a change made
+# after one that it rejects
+set mend_rejected {}
+set mend_new_rejections 0
+proc read_rejected {file} {
+  set ::mend_rejected {}
+  if {[file exists $file]} {
+    set handle [open $file]
+    foreach line [split [string trim [read $handle]] \n] {
+      if {$line eq ""} {
+        continue
+      }
+      if {[llength $line] != 2} {
+        error "mend: unreadable line in $file: $line"
+      }
+      dict set ::mend_rejected $line 1
+    }
+    close $handle
+  }
+  return [dict size $::mend_rejected]
+}
+
+proc is_rejected {kind key} {
+  return [dict exists $::mend_rejected [list $kind $key]]
+}
+
+proc reject_change {file kind key why} {
+  set handle [open $file a]
+  puts $handle [list $kind $key]
+  close $handle
+  dict set ::mend_rejected [list $kind $key] 1
+  incr ::mend_new_rejections
+  puts "mend: rejected $kind $key: $why"
+}
+
+# the end of a decision session that rejected changes: exit code 3, its changes not written
+proc end_if_rejected {} {
+  if {$::mend_new_rejections} {
+    puts "mend: $::mend_new_rejections changes rejected; the session runs again without them"
+    exit 3
+  }
+}
+
 # the mend's changes, each a command of this file's that the decision sessions run as they choose it and
 # write to a file (write_changes), which eco/mend.tcl replays in the same order on the routed database
 set mend_changes {}
@@ -157,6 +202,36 @@ proc read_parasitics {spef {corners {ss ff}}} {
   foreach corner $corners {
     read_spef -corner $corner $spef
   }
+}
+
+# the names of the nets whose pins changed since signatures (net_signatures), the new nets among them
+proc changed_nets {signatures} {
+  set nets {}
+  dict for {name signature} [net_signatures] {
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne $signature} {
+      lappend nets $name
+    }
+  }
+  return $nets
+}
+
+# the extraction in spef for the nets that the changes left alone and the placement estimate for the nets
+# whose pins changed since signatures (net_signatures), the new nets among them, merged by eco/spef_merge.py
+# in dir, in a session that loads one corner: a change is judged with the wires it adds, where the
+# extraction alone gives its new nets none (mend-i kept a buffer on axi_wready's wire that its session
+# read 37.5 ps kinder than the path before it and that made the routed path 20 ps slower)
+proc read_with_wires {spef signatures dir} {
+  set nets [changed_nets $signatures]
+  if {![llength $nets]} {
+    read_parasitics $spef {}
+    return
+  }
+  estimate_parasitics -placement -spef_file $dir/estimate.spef
+  set handle [open $dir/estimate_nets.txt w]
+  puts $handle [join $nets \n]
+  close $handle
+  puts [exec python3 eco/spef_merge.py $spef $dir/estimate.spef $dir/estimate_nets.txt $dir/merged.spef]
+  read_parasitics $dir/merged.spef {}
 }
 
 # legalize with every unchanged cell locked, so that only new and resized cells move, and give the
@@ -348,7 +423,8 @@ proc buffer_long_wires {margin wire_delay paths most cell} {
         continue
       }
       if {$driver ne "" && [$iterm getIoType] eq "INPUT" && [dict size $loads] < $most
-          && $arrival - [lindex $driver 1] > $wire_delay && ![dict exists $loads [get_full_name $pin]]} {
+          && $arrival - [lindex $driver 1] > $wire_delay && ![dict exists $loads [get_full_name $pin]]
+          && ![is_rejected wire [db_pin_name $pin]]} {
         dict set loads [get_full_name $pin] [list [db_pin_name $pin] [lindex $driver 0] $iterm \
           [expr {$arrival - [lindex $driver 1]}]]
       }
@@ -357,8 +433,14 @@ proc buffer_long_wires {margin wire_delay paths most cell} {
   }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  # the slack through each load pin before its buffer, once the paths above are no longer read, since a
+  # timing query frees the paths of the one before
   dict for {name load} $loads {
-    lassign $load pin from to wire
+    dict lappend loads $name [slack_through [lindex $load 0]]
+  }
+  set buffers {}
+  dict for {name load} $loads {
+    lassign $load pin from to wire before
     set a [[$from getInst] getBBox]
     set b [[$to getInst] getBBox]
     set x [expr {([$a xMin] + [$a xMax] + [$b xMin] + [$b xMax]) / 4.0 / $dbu}]
@@ -367,8 +449,35 @@ proc buffer_long_wires {margin wire_delay paths most cell} {
     record_change [list buffer_pin $cell $pin [format %.3f $x] [format %.3f $y] $buffer]
     puts [format "mend: %s before %s, whose wire from %s took %.1f ps, at (%.1f, %.1f) um" $cell $name \
       [[$from getInst] getName] $wire $x $y]
+    lappend buffers [list $pin $before]
   }
-  return [dict size $loads]
+  return $buffers
+}
+
+# the worst setup slack of the paths through a pin (its database name)
+proc slack_through {pin} {
+  set path [lindex [find_timing_paths -through [get_pins $pin] -path_delay max -group_path_count 1] 0]
+  return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
+}
+
+# the wire buffers of buffer_long_wires (each its load pin and the slack through it before), judged on the
+# parasitics with their wires (read_with_wires): a buffer that gained less than gain (ps) through its load
+# pin is rejected (reject_change); returns how many
+proc judge_wire_buffers {gain file buffers} {
+  set rejected 0
+  foreach buffer $buffers {
+    lassign $buffer pin before
+    set after [slack_through $pin]
+    if {$after < $before + $gain} {
+      reject_change $file wire $pin [format "slack through it %.1f ps before the buffer, %.1f ps with its wires" \
+        $before $after]
+      incr rejected
+    } else {
+      puts [format "mend: buffer before %s kept: slack through it %.1f ps before, %.1f ps with its wires" \
+        $pin $before $after]
+    }
+  }
+  return $rejected
 }
 
 # useful skew at a clock gate whose enable misses setup under the margin, in a session that loads SS alone:
@@ -377,7 +486,7 @@ proc buffer_long_wires {margin wire_delay paths most cell} {
 # that the worse of the two improves, at most most cells a gate. Each cell is recorded (record_change).
 # The gate's registers then capture later, which the hold session sees, and any of them that is a port
 # register arrives later, which the port register step sees
-proc delay_enable_gates {margin cell guess most} {
+proc delay_enable_gates {margin cell guess most spef signatures dir file} {
   set block [ord::get_db_block]
   set gates {}
   foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
@@ -386,7 +495,8 @@ proc delay_enable_gates {margin cell guess most} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]] && ![dict exists $gates [$inst getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![dict exists $gates [$inst getName]]
+        && ![is_rejected gate [$inst getName]]} {
       dict set gates [$inst getName] [list [get_property $path endpoint] [get_property $path slack]]
     }
   }
@@ -408,8 +518,15 @@ proc delay_enable_gates {margin cell guess most} {
       record_change [list delay_pin $cell $name/CLK $delay]
       incr count
       set before $enable
+      set worse [expr {min($enable, $launch)}]
+      read_with_wires $spef $signatures $dir
       set enable [get_property [lindex [find_timing_paths -to $enable_pin -path_delay max -group_path_count 1] 0] slack]
       set launch [worst_launch $cells]
+      if {min($enable, $launch) <= $worse} {
+        reject_change $file gate $name [format "with its wires the delay cell left the enable at %.1f ps and the\
+          launches at %.1f ps, the worse of the two %.1f ps before it" $enable $launch $worse]
+        return $delayed
+      }
       set gain [expr {max($enable - $before, 1.0)}]
     }
     if {$count} {
@@ -432,15 +549,24 @@ proc worst_setup {} {
   return [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0] slack]
 }
 
-# up to rounds rounds of a change at SS (body, run in the caller, returns how many it made), each followed
-# by the extraction again, until a round makes none; what names the changes in the log
-proc setup_rounds {rounds spef what body} {
+# up to rounds rounds of a change at SS (body, run in the caller, returns how many it made or a list of
+# them), each followed by the parasitics with the changes' wires (read_with_wires), until a round makes
+# none; judge, where given, is run in the caller with the list appended and returns how many changes it
+# rejected, which ends the rounds; what names the changes in the log
+proc setup_rounds {rounds spef signatures dir what body {judge {}}} {
   for {set round 1} {$round <= $rounds} {incr round} {
-    set count [uplevel 1 $body]
+    set made [uplevel 1 $body]
+    set count [llength $made]
+    if {[string is integer -strict $made]} {
+      set count $made
+    }
     if {!$count} {
       break
     }
-    read_parasitics $spef {}
+    read_with_wires $spef $signatures $dir
+    if {$judge ne "" && [uplevel 1 [list {*}$judge $made]]} {
+      return
+    }
     puts [format "mend: round %d, %d %s; worst setup at SS %.1f ps" $round $count $what [worst_setup]]
   }
 }
@@ -498,7 +624,7 @@ proc mend_hold_by_room {cell margin needed most room listed_limit guess} {
       continue
     }
     set setup [expr {[dict exists $room $name] ? [dict get $room $name] : $listed_limit}]
-    if {$setup < $needed} {
+    if {$setup < $needed || [is_rejected hold $name]} {
       incr skipped
       continue
     }
@@ -511,4 +637,26 @@ proc mend_hold_by_room {cell margin needed most room listed_limit guess} {
   puts [format "mend: %d hold endpoints within %.0f ps mended with %s, %d left (no room or a port); worst hold at FF %.1f ps" \
     $mended $margin $cell $skipped [get_property $worst slack]]
   return $room
+}
+
+# the hold cells of a hold change list (file, written by write_changes), judged at SS on the parasitics with
+# their wires (read_with_wires), in a session that has replayed both lists: a cell whose endpoint's setup
+# slack is under floor (ps) is rejected (reject_change); returns how many endpoints it looked at
+proc judge_hold_cells {file floor rejected} {
+  set handle [open $file]
+  set endpoints {}
+  foreach line [split [string trim [read $handle]] \n] {
+    if {[lindex $line 0] eq "delay_pin"} {
+      dict set endpoints [lindex $line 2] 1
+    }
+  }
+  close $handle
+  foreach pin [dict keys $endpoints] {
+    set path [lindex [find_timing_paths -to [get_pins $pin] -path_delay max -group_path_count 1] 0]
+    if {$path ne "" && [get_property $path slack] < $floor} {
+      reject_change $rejected hold $pin [format "setup at SS %.1f ps with its hold cells' wires" \
+        [get_property $path slack]]
+    }
+  }
+  return [dict size $endpoints]
 }

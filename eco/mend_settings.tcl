@@ -21,6 +21,12 @@ set mend_wire_most 40
 set mend_wire_cell BUFx6f_ASAP7_75t_SL
 set mend_wire_rounds 2
 
+# a wire buffer is kept only where, with its wires estimated, the slack through its load pin gains at least
+# this much (ps). mend-i kept a buffer on axi_wready's wire from its BUFx12f input buffer: read without
+# the new nets' wires the enable path went from +4.5 ps to +42.0 ps; with them estimated it reads -17.7 ps,
+# and the routed path read -15.5 ps (runs/relayout-b/w_enable_probe.txt)
+set mend_wire_gain 2
+
 # setup after the wires: a clock gate whose enable is still under the setup margin takes a delay cell on
 # its clock input while its registers' launches keep room, each first guessed at this delay (ps) at SS,
 # at most this many a gate. The W output gates of u_axi_master take axi_wready through one OR3 and a
@@ -31,8 +37,10 @@ set mend_gate_guess 30
 set mend_gate_most 2
 
 # slew and capacitance: design repair with this margin (%); the ECO's route left two pins over 320 ps at SS
-# (eco-d: 352.1 ps at place2321/A, 321.4 ps at u_axi_master.r_data_reg[98]_reg/D)
-set mend_slew_margin 5
+# (eco-d: 352.1 ps at place2321/A, 321.4 ps at u_axi_master.r_data_reg[98]_reg/D). The mend's own route
+# takes again the wires of the nets around its changes, and can lengthen them: net4954 (52 loads) read
+# 303.2 ps at FF on the routed database's extraction and 327.8 ps at sign-off (signoff-p)
+set mend_slew_margin 12
 
 # hold: a delay cell on each endpoint under this slack at FF (ps) whose setup at SS keeps this much room,
 # in up to this many passes; the frozen round's route left -0.5 ps at one SRAM write pin (signoff-g), and
@@ -45,6 +53,11 @@ set mend_hold_margin 8
 set mend_hold_setup_room 30
 set mend_hold_most 300
 set mend_hold_passes 3
+
+# a hold cell whose endpoint, with both sessions' changes and their wires estimated, keeps less setup slack
+# at SS than this (ps) is rejected; the floor covers the change from that estimate to sign-off (2.2 ps on
+# the enable path above)
+set mend_hold_setup_floor 10
 
 # the hold session times FF alone, so each endpoint's setup slack at SS comes from the setup session, which
 # lists the endpoints under this slack (ps); a delay cell is taken to cost its endpoint this much setup at
