@@ -783,3 +783,112 @@ before to 10.4 ps after the mean and ``rclk`` (182.1 ps, 10.7 ps) pass.
 The kit-update ECO and ``make signoff`` of both levels had not run on
 this layout when this record was written.
 
+
+The mend judged on the wires it adds
+====================================
+
+Since 0f65cbf each decision session of the mend times the nets that its
+changes make or change on their placement estimate and every other net
+on the routed database's extraction (``read_with_wires`` in
+``eco/mend_procs.tcl``: ``estimate_parasitics -placement -spef_file``,
+then ``eco/spef_merge.py`` puts the estimate of those nets into a copy
+of the extraction, in its units). A wire buffer is kept only where the
+slack through its load pin gains at least 2 ps on that timing; a delay
+cell on a clock gate's clock is measured on it after each cell and
+rejected where the worse of the enable and the launches did not gain;
+and a new session at SS after the hold session (``SS_CHECK``) rejects a
+hold cell whose endpoint keeps less than 10 ps of setup. A session that
+rejects a change exits with code 3, and ``eco/mend.sh`` runs it again
+without it. Design repair in the mend's routing session now takes a 12%
+margin on the slew limit (was 5%): on ``signoff-p`` the 11 pins over
+320 ps at FF were all loads of ``net4954`` (52 loads, driven by
+``place4954``), which read 303.2 ps at FF on the routed database's
+extraction and 327.8 ps once the mend's route had taken the net's wire
+again (sessions at FF alone on the routed database with its extraction
+and on the final database with the finish's; those probe scripts were
+not kept).
+
+On the cached routed database of ``repair-o`` with ``mend-i``'s setup
+changes replayed, a session at SS reads ``axi_wready`` into
+``u_axi_master.g_w_out[6]``'s enable at +4.5 ps before the wire buffer,
++42.0 ps with the buffer and no wires on its nets, and -17.7 ps with
+their estimate; the routed database after ``mend-i`` read -15.5 ps.
+
+``make signoff-block SIGNOFF_FLAGS=--record`` with 8 threads, in the
+working tree of 0f65cbf with the build cache, rebuilt from the mend,
+since every stage before it had inputs of the same content
+(``mend-j``, ``skew-g``, the finish and ``signoff-q``):
+
+- ``mend-j``, on ``repair-o``'s routed database: the first SS session
+  rejected the buffer on ``axi_wready``'s wire (slack through
+  ``_115725_/A`` +4.5 ps before it, -17.7 ps with its wires) and the
+  second ran without it: 29 cells swapped to SLVT, two output wires
+  buffered (``output7208/A`` +27.2 to +45.6 ps, ``output7332/A`` +27.8
+  to +70.9 ps with their wires) and three W gates, ``g_w_out[6]``,
+  ``[2]`` and ``[7]``, each delayed by one ``HB1xp67`` on its clock
+  (enables +22.8, +23.9 and +32.4 ps with the wires, the worst launch
+  of their registers +42.4, +83.0 and +23.4 ps). The FF session put 83
+  delay cells on 82 hold endpoints in two passes (hold at FF +3.2 ps on
+  its estimate, one endpoint left without room), and ``SS_CHECK``
+  rejected none: every one of the 82 endpoints keeps at least 10 ps of
+  setup at SS, and worst setup at SS is -4.5 ps on 3 SRAM read
+  endpoints into ``dec_offset``, as before the mend. Design repair found
+  6 slew violations (1 cell resized, 6 buffers on 6 nets). 95 changed
+  cells, 192 changed nets, 4,061 nets around them and 4 nets of
+  recorded pins went to the route, which stopped on
+  ``u_park_queue.entry_seq[234]_reg/D`` without an access point
+  (DRT-1231) at its first attempt and routed clean at its second (peak
+  40.5 GB); the mend took 1 hour 44 minutes.
+- ``skew-g``, the port register step on the mended database's
+  extraction, one corner a session: at SS it read the mended database at
+  setup -17.9 ps, 33 port registers late (the W gates' registers behind
+  the three delay cells among them) and 30 early; 6 launch-side swaps
+  (among them ``sram_clkbuf_u_segment_store_u_resident_m2_u_ram_3``)
+  took setup to +1.0 ps and 9 swaps above late port registers (5 on the
+  tree of ``g_w_out[7]``'s gated clock) left none late and 28 early
+  (earliest -63.7 ps against 47.15 ps, mean 366.1 ps). At TT and FF no
+  port register is over. Hold +2.9 ps at SS, +4.9 ps at TT and +3.2 ps
+  at FF by its count. The path behind the -17.9 ps was not traced when
+  this record was written.
+- the finish's own report (``final_summary.txt``, SS and FF in one
+  session) gives setup +1.0 ps on ``u_segment_store.read_select[3]``
+  into ``insert_valid_reg``, then +4.4 ps on the SRAM read into
+  ``dec_offset[2]``, and hold -13.3 ps (that session's two-corner
+  reference, as on ``signoff-p``); 28,807 um2.
+
+The sign-off run (``signoff-q``: ``make signoff-block
+SIGNOFF_FLAGS=--record`` with 8 threads, in the working tree of 0f65cbf
+with the files above; a first start of the same command stopped with
+the machine's session during its run of the command and was started
+again, which rebuilt nothing) gives SIGNOFF OPEN, 27 checks passed:
+
+- slack: all 36 items pass. Setup at SS in func +1.0 ps on
+  ``u_segment_store.read_select[3]`` into ``insert_valid_reg`` (through
+  ``net4954``), +38.2 ps on register-to-output paths, +199.6 ps in
+  shift; ``axi_wready`` into the W gates' enables is no longer the worst
+  path at SS (at TT +87.7 ps, into ``g_w_out[4]``). Hold +2.9 ps at SS,
+  +4.9 ps at TT and +3.2 ps at FF, on ``u_lookup.stage11_hit_seq[9]``
+  into ``dec_seq[9]``, the same in shift;
+- electrical: no pin over a limit; slew at worst 278.3 ps at SS
+  (``place4098/A``) and 254.9 ps at FF (``_086016_/B2``, 327.8 ps on
+  ``signoff-p``);
+- clocks, open under its pending row: port skew at SS, 30 of 903 port
+  registers over 47.15 ps from the mean, all early, worst
+  ``m_axis_tdata[28]_reg`` at 63.7 ps before the mean of 366.1 ps; the
+  other 15 items pass, port skew at TT and FF among them;
+- record: the 17 figures were written to ``runs/signoff.csv`` (setup
+  0.001023 ns, hold 0.002852 ns, 9,225 excepted endpoints), not
+  compared.
+
+Of the project's own checks beside it, ``check_floorplan``,
+``check_cells`` (SLVT 3.52%), ``scan_shift`` and ``reset_sim`` pass;
+``clock_tree`` fails on ``clk``: insertion 501.7 ps and spread 177.9 ps
+over 22,286 flip-flops (limits 460 and 60); the SRAMs from 87.9 ps
+before to 11.1 ps after the mean and ``rclk`` (182.1 ps, 10.7 ps) pass.
+``runs/relayout-b/final.png`` is this final database. The setup margin
+at SS is 1.0 ps and the hold margin 2.9 ps: a detailed route on another
+machine gives other wires, which the mend then times on that machine's
+own extraction, but a margin this thin is no promise that the same
+files pass there. The kit-update ECO had started on this database
+(``eco-i``, ``make eco-final`` with 8 threads) and had not finished when
+this record was written.

@@ -932,6 +932,33 @@ routing overflow (share of tiles). Area is standard cells and macros.
      -
      - drc passed
      - 28,805
+   * - ``mend-j``
+     - 0f65cbf
+     - the mend on ``repair-o``'s routed database, each change judged on the wires it adds: the ``axi_wready`` wire buffer rejected (+4.5 to -17.7 ps with its wires), 29 SLVT swaps, 2 output wires buffered, 3 W gates delayed by one delay cell; 83 hold cells on 82 endpoints, none rejected at ``SS_CHECK``; design repair at a 12% slew margin (6 buffers); routed clean at its second attempt (peak 40.5 GB), 1 hour 44 minutes
+     - -4.5 on its estimate (3 SRAM reads; W enables +22.8 at worst)
+     - -9.0
+     - +3.2 ps at FF on its estimate
+     -
+     - 0
+     -
+   * - ``skew-g``
+     - 0f65cbf
+     - the port register step on ``mend-j``'s extraction, one corner a session: 6 launch-side swaps (setup -17.9 to +1.0 at SS) and 9 above late port registers (33 late to 0 at SS); 28 early left at SS, none over at TT or FF
+     - +1.0 on its estimate
+     - not read
+     - +2.9 ps at SS, +4.9 at TT, +3.2 at FF on its estimate
+     -
+     -
+     -
+   * - ``signoff-q``
+     - 0f65cbf
+     - ``make signoff-block SIGNOFF_FLAGS=--record`` on the final database after ``skew-g``: SIGNOFF OPEN, 27 passed; every slack and electrical item passes; clocks open (30 of 903 port registers early at SS, worst 63.7 ps); own clock tree check fails (501.7 ps, 177.9 ps); figures recorded
+     - +1.0 (``read_select[3]`` into ``insert_valid_reg``)
+     - 0
+     - +2.9 ps at SS, +3.2 ps at FF, both modes
+     -
+     - drc passed
+     - 28,807
 
 Records
 =======
@@ -968,4 +995,4 @@ Records
 * ``kit-rc-a.rst``: the kit update's layer RC scaled from the flow's own, with one net's estimate under both.
 * ``func-b.rst``: the system reset condition judged by the held reset's history, on the bench (with ``rtl-o`` and ``rtl-p``).
 * ``relayout-a.rst``: the frozen block laid out again on the repaired RTL (with ``place-g``, ``cts-i``, ``groute-f``, ``route-f``, ``repair-k``, ``mend-d``, ``skew-d``, ``signoff-m``, ``signoff-n`` and ``eco-h``).
-* ``relayout-b.rst``: the frozen block laid out again after the system reset repair, clock buffers held in the repairs and useful skew at the tree stage (with ``place-h`` to ``place-j``, ``cts-j`` to ``cts-o``, ``groute-g`` to ``groute-l``, ``route-g`` to ``route-j``, ``repair-l`` to ``repair-n`` ``mend-e`` to ``mend-i``, ``skew-e`` and ``signoff-o``, and ``place-k`` to ``signoff-p``, the mend one corner a session).
+* ``relayout-b.rst``: the frozen block laid out again after the system reset repair, clock buffers held in the repairs and useful skew at the tree stage (with ``place-h`` to ``place-j``, ``cts-j`` to ``cts-o``, ``groute-g`` to ``groute-l``, ``route-g`` to ``route-j``, ``repair-l`` to ``repair-n`` ``mend-e`` to ``mend-i``, ``skew-e`` and ``signoff-o``, ``place-k`` to ``signoff-p``, the mend one corner a session, and ``mend-j`` to ``signoff-q``, the mend judged on the wires it adds).

@@ -3,19 +3,19 @@ creede_dsc,bench_average_chunk_bytes,261.7
 creede_dsc,bench_decision_latency_max,12
 creede_dsc,bench_stream_bytes_per_cycle,8
 creede_dsc,bench_stream_delay_cycles,1024
-creede_dsc,cell_area_um2,14496.8
+creede_dsc,cell_area_um2,14498.6
 creede_dsc,core_area_um2,50753
 creede_dsc,die_area_um2,52836.2
 creede_dsc,excepted_endpoints,9225
 creede_dsc,exceptions,14
-creede_dsc,hold_slack_ns,0.00291
+creede_dsc,hold_slack_ns,0.002852
 creede_dsc,max_delays_ns,0.943
 creede_dsc,period_ns,0.943
-creede_dsc,power_mw,167.786
-creede_dsc,setup_slack_ns,-0.017095
+creede_dsc,power_mw,167.802
+creede_dsc,setup_slack_ns,0.001023
 creede_dsc,synth_cells,76193
 creede_dsc,timed_endpoints,94193
-creede_dsc,wire_length_um,795845
+creede_dsc,wire_length_um,795765
 creede_dsc_eco,bench_average_chunk_bytes,255.2
 creede_dsc_eco,bench_decision_latency_max,12
 creede_dsc_eco,bench_stream_bytes_per_cycle,8
