@@ -848,8 +848,12 @@ since every stage before it had inputs of the same content
   tree of ``g_w_out[7]``'s gated clock) left none late and 28 early
   (earliest -63.7 ps against 47.15 ps, mean 366.1 ps). At TT and FF no
   port register is over. Hold +2.9 ps at SS, +4.9 ps at TT and +3.2 ps
-  at FF by its count. The path behind the -17.9 ps was not traced when
-  this record was written.
+  at FF by its count. The -17.9 ps path is ``read_select[3]`` into
+  ``insert_valid_reg`` through ``net4954``, where the mend's design
+  repair had put a ``BUFx8`` (``load_slew15916``) before 42 of its 52
+  loads (45.1 ps at SS); a session at SS alone on the mended database
+  and its extraction reads it so, with the SRAM reads into
+  ``dec_offset`` next (-3.2 ps).
 - the finish's own report (``final_summary.txt``, SS and FF in one
   session) gives setup +1.0 ps on ``u_segment_store.read_select[3]``
   into ``insert_valid_reg``, then +4.4 ps on the SRAM read into

@@ -292,9 +292,10 @@ The block is flat, so there is no flat timing script across levels.
   where the routed database read -15.5 ps. Design repair in the mend's
   routing session times the mend's new nets without wires, and the
   mend's route takes again the wires of 4,061 nets around its changes,
-  which the extraction after it judges (`skew-g` read setup -17.9 ps at
-  SS on the mended database before its launch-side swaps; that path was
-  not traced).
+  which the extraction after it judges. On `mend-j` design repair's
+  buffer on `net4954` (52 loads, slew 303.2 ps at FF before) took
+  `read_select[3]` into `insert_valid_reg` to -17.9 ps at SS, which the
+  port register step's launch-side swaps took back to +1.0 ps.
 - The system reset condition rests on a history of the two synchronized
   resets: at power-up the flip-flops cannot tell when the resets fell, so
   the block takes them as the system reset only after 128 `clk` cycles of
