@@ -603,13 +603,19 @@ gated tree spans the block. After the tree is built, leaves whose
 flip-flops see more than 40 ps of slew are split, leaves and gates whose
 flip-flops arrive more than 20 ps after the mean get a branch of their
 own from higher up the tree, and gates more than 20 ps early move to a
-later net nearby. The SRAM clock pins hang on the register tree. Before
-its setup repair the tree stage takes useful skew with the repair round's
-rules: a gate whose registers launch failing paths takes its clock one
-buffer earlier, and a gate whose registers capture them gets up to three
-delay cells on its clock input, each only while the gate's own launches
-stay better than its captures. The repairs at the tree stage and at
-global route leave every buffer and delay cell of the trees as built.
+later net nearby. The SRAM clock pins hang on the register tree, each
+by a string of buffers from the level above its nearest leaf that comes
+closest to its target: the segment store's eight macros 50 ps before the
+flip-flops' mean, the others 30 ps before. An SRAM more than 10 ps from
+its target once every string is built tries each level again. Before
+its setup repair the tree stage takes useful skew with the repair
+round's rules: a gate whose registers launch failing paths takes its
+clock one buffer earlier, and a gate whose registers capture them gets
+up to three delay cells on its clock input, each only while the gate's
+own launches stay better than its captures and while its flip-flops'
+latest clock, with the cell's delay, stays within 20 ps after the
+flip-flops' mean. The repairs at the tree stage and at global route
+leave every buffer and delay cell of the trees as built.
 
 Port registers are held within 47.2 ps (5% of the period) of the
 flip-flops' mean arrival at every corner. On the placement estimate, one

@@ -91,7 +91,7 @@ if {$eco_advance_launch && [advance_launch_gates 0]} {
   }
 }
 if {$eco_skew_most} {
-  delay_capture_gates $eco_skew_cell $eco_skew_guess $eco_skew_most
+  delay_capture_gates $eco_skew_cell $eco_skew_guess $eco_skew_most 0 [expr {[mean_register_arrival clk] + $skew_ceiling}]
 }
 
 repair_design

@@ -236,21 +236,35 @@ proc launch_slack {gate registers} {
 
 # useful skew: a gate whose registers capture failing paths gets delay cells on its clock input, one at a
 # time, while a cell's delay (first taken as the guess, then as measured) leaves the gate's own launches to
-# other registers better than its captures, so that the worse of the two always improves.
+# other registers better than its captures, so that the worse of the two always improves, and, with a
+# ceiling (ps at SS), while the latest clock arrival at the gate's flip-flops plus the cell's delay at them
+# (first the guess, then as the last cell measured) stays at or below it.
 # The tree builder takes no latency on pins, so the delay is a cell (insert_buffer -load_pins).
-proc delay_capture_gates {cell guess most {limit 0}} {
+proc delay_capture_gates {cell guess most {limit 0} {ceiling ""}} {
   set block [ord::get_db_block]
   set delayed 0
+  set capped 0
   dict for {name capture} [failing_gates $limit] {
     set gate [$block findInst $name]
     set registers [gate_registers $gate]
     set launch [launch_slack $gate $registers]
     set gain $guess
+    set step $guess
     set cells 0
     while {$capture < $limit && $launch - $gain > $capture && $cells < $most} {
+      if {$ceiling ne ""} {
+        set latest [gate_latest_arrival $gate]
+        if {$latest + $step > $ceiling} {
+          incr capped
+          break
+        }
+      }
       set suffix [regsub -all {[\\.\[\]]} $name _]_skew_$cells
       insert_buffer -buffer_cell $cell -load_pins [get_pins $name/CLK] -buffer_name $suffix -net_name ${suffix}_net
       incr cells
+      if {$ceiling ne ""} {
+        set step [expr {max([gate_latest_arrival $gate] - $latest, 1.0)}]
+      }
       set paths [find_timing_paths -to [register_cells $registers] -path_delay max -scenes ss -group_path_count 1]
       set before $capture
       set capture [get_property [lindex $paths 0] slack]
@@ -258,12 +272,25 @@ proc delay_capture_gates {cell guess most {limit 0}} {
       set gain [expr {max($capture - $before, 1.0)}]
     }
     if {$cells} {
-      puts [format "eco: %s delayed by %d %s, worst capture %.1f ps, worst launch %.1f ps" \
-        $name $cells $cell $capture $launch]
+      puts [format "eco: %s delayed by %d %s, worst capture %.1f ps, worst launch %.1f ps, latest clock %.1f ps" \
+        $name $cells $cell $capture $launch [gate_latest_arrival $gate]]
       incr delayed
     }
   }
-  puts "eco: $delayed clock gates delayed for useful skew"
+  if {$ceiling eq ""} {
+    puts "eco: $delayed clock gates delayed for useful skew"
+  } else {
+    puts [format "eco: %d clock gates delayed for useful skew, %d held at the ceiling of %.1f ps" $delayed $capped $ceiling]
+  }
+}
+
+# latest clock arrival at SS at the flip-flops below a clock gate, through buffers (ps)
+proc gate_latest_arrival {gate} {
+  set latest -1e9
+  foreach iterm [branch_flops $gate] {
+    set latest [expr {max($latest, [pin_arrival $iterm])}]
+  }
+  return $latest
 }
 
 # hold repair can stop with endpoints inside its margin (RSZ-0064): each such endpoint at FF whose

@@ -39,7 +39,8 @@ rehang_late_branches clk [concat [ungated_leaves clk] $gates] $late_branch_buffe
 rehang_early_gates clk $gates $early_gate_reach $late_branch_margin
 
 # and hung on the register tree, each by a string of buffers
-hang_sram_clocks $sram_pins $sram_clock_port $sram_clock_buffer $sram_clock_spacing $sram_clock_levels $sram_clock_lead
+hang_sram_clocks $sram_pins $sram_clock_port $sram_clock_buffer $sram_clock_spacing $sram_clock_levels $sram_clock_leads \
+  $sram_clock_tolerance
 
 set gates [get_cells $delayed_gates]
 if {![llength $gates]} {
@@ -76,7 +77,7 @@ estimate_parasitics -placement
 if {[advance_launch_gates 0]} {
   estimate_parasitics -placement
 }
-delay_capture_gates $cts_skew_cell $cts_skew_guess $cts_skew_most
+delay_capture_gates $cts_skew_cell $cts_skew_guess $cts_skew_most 0 [expr {[mean_register_arrival clk] + $skew_ceiling}]
 estimate_parasitics -placement
 hold_clock_buffers 1
 repair_timing -setup -setup_margin $setup_margin

@@ -299,15 +299,31 @@ proc mean_register_arrival {clock} {
   return [expr {$sum / $count}]
 }
 
+# the lead of an SRAM: that of the first pattern of leads, a list of instance pattern and lead (ps), that its name matches
+proc sram_lead {name leads} {
+  foreach {pattern lead} $leads {
+    if {[string match $pattern $name]} {
+      return $lead
+    }
+  }
+  error "SRAM $name matches no pattern of the SRAM clock leads"
+}
+
 # hangs each SRAM clock pin on the ungated register tree by a string of buffers, fed from the level
-# above the nearest leaf whose arrival at the pin comes closest to the flip-flops' mean less lead
-proc hang_sram_clocks {pins port buffer_master spacing levels lead} {
+# above the nearest leaf whose arrival at the pin comes closest to the flip-flops' mean less the SRAM's lead
+proc hang_sram_clocks {pins port buffer_master spacing levels leads tolerance} {
   set block [ord::get_db_block]
   set leaves [ungated_leaves $port]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  set target [expr {[mean_register_arrival $port] - $lead}]
-  puts [format "CTS: SRAM clock target %.1f ps, %d ps before the flip-flops' mean" $target $lead]
+  set mean [mean_register_arrival $port]
+  set targets {}
+  foreach pair $pins {
+    set name [lindex $pair 0]
+    set lead [sram_lead $name $leads]
+    dict set targets $name [expr {$mean - $lead}]
+    puts [format "CTS: %s clock target %.1f ps, %d ps before the flip-flops' mean" $name [dict get $targets $name] $lead]
+  }
 
   set choices {}
   foreach pair $pins {
@@ -319,6 +335,7 @@ proc hang_sram_clocks {pins port buffer_master spacing levels lead} {
 
   # each level in turn for every pin, then each pin on the level that comes closest
   set arrivals {}
+  set chains {}
   for {set level 0} {$level < $levels} {incr level} {
     set built {}
     foreach pair $pins {
@@ -343,6 +360,7 @@ proc hang_sram_clocks {pins port buffer_master spacing levels lead} {
   foreach pair $pins {
     lassign $pair name pin
     set best_level 0
+    set target [dict get $targets $name]
     dict for {level arrival} [dict get $arrivals $name] {
       if {abs($arrival - $target) < abs([dict get $arrivals $name $best_level] - $target)} {
         set best_level $level
@@ -352,10 +370,50 @@ proc hang_sram_clocks {pins port buffer_master spacing levels lead} {
     set iterm [[$block findInst $name] findITerm $pin]
     set prefix "sram_clkbuf_[regsub -all {[.\[\]]} $name _]"
     set made [build_sram_chain $iterm $feed $driver $buffer_master $spacing $prefix]
+    dict set chains $name [list $best_level $made]
     puts [format "CTS: %s/%s fed from %s (%d levels above the leaf), %d buffers, %.1f ps" $name $pin \
       [$feed getName] [expr {$best_level + 1}] [expr {[llength $made] / 2}] [dict get $arrivals $name $best_level]]
   }
   estimate_parasitics -placement
+
+  # with every chain built the arrivals differ from those measured a level at a time (by up to 27 ps on
+  # the tree of cts-q): an SRAM further than tolerance from its target tries each level again alone, with
+  # the other chains in place, and keeps the closest
+  foreach pair $pins {
+    lassign $pair name pin
+    set target [dict get $targets $name]
+    set iterm [[$block findInst $name] findITerm $pin]
+    set arrival [get_property [get_pins $name/$pin] arrival_max_rise]
+    if {abs($arrival - $target) <= $tolerance} {
+      continue
+    }
+    lassign [dict get $chains $name] best_level made
+    set best_arrival $arrival
+    set prefix "sram_clkbuf_[regsub -all {[.\[\]]} $name _]"
+    set nets [dict get $choices $name]
+    for {set level 0} {$level < [llength $nets]} {incr level} {
+      if {$level == $best_level} {
+        continue
+      }
+      destroy_sram_chain $iterm $made
+      lassign [lindex $nets $level] feed driver
+      set made [build_sram_chain $iterm $feed $driver $buffer_master $spacing $prefix]
+      estimate_parasitics -placement
+      set trial [get_property [get_pins $name/$pin] arrival_max_rise]
+      if {abs($trial - $target) < abs($best_arrival - $target)} {
+        set best_level $level
+        set best_arrival $trial
+      } else {
+        destroy_sram_chain $iterm $made
+        lassign [lindex $nets $best_level] feed driver
+        set made [build_sram_chain $iterm $feed $driver $buffer_master $spacing $prefix]
+      }
+    }
+    estimate_parasitics -placement
+    set final [get_property [get_pins $name/$pin] arrival_max_rise]
+    puts [format "CTS: %s/%s at %.1f ps with every chain built, target %.1f; now %d levels above the leaf, %.1f ps" \
+      $name $pin $arrival $target [expr {$best_level + 1}] $final]
+  }
 }
 
 # the nets above a clock net, parent first, up to levels of them, each with its driving buffer

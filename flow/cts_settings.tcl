@@ -35,9 +35,16 @@ set sram_clock_port clk
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 # a string of buffers no more than 60 um apart, since 100 um of clock wire gave 180 ps of slew at the pin
 set sram_clock_spacing 60
-# fed from any level above the nearest leaf, arriving 30 ps before the flip-flops' mean to favour the read paths
+# fed from any level above the nearest leaf, arriving before the flip-flops' mean to favour the read paths:
+# the segment store's macros 50 ps before, since their verify read data runs through the word select and the
+# 64-bit compare into the decision registers, the longest paths of the block (19.0 ps short with ideal clocks
+# on place-h); at 30 ps before, the routed tree of relayout-b clocked u_resident_m2 only 3 ps before the mean
+# (signoff-q). The others 30 ps before. The plan allows 100 ps: at a lead of 70 ps the tree stage's
+# database (cts-q) clocked u_open_m1 121.8 ps before the mean. An SRAM further than the tolerance (ps) from
+# its target once every chain is built tries the levels again
 set sram_clock_levels 8
-set sram_clock_lead 30
+set sram_clock_leads {u_segment_store.* 50 * 30}
+set sram_clock_tolerance 10
 
 # axi_wready reaches the W output gates 515 ps after the mean clock arrival, and the tree clocks
 # those gates about 120 ps before the mean, so each gate's clock pin gets a 35 ps delay cell
@@ -60,11 +67,15 @@ set port_skew_most_added 4
 set setup_margin 30
 set hold_margin 10
 
-# useful skew before setup repair, with the repair round's procedures (eco/eco_procs.tcl): a gate whose
-# registers launch failing paths takes its clock one buffer earlier, and a gate whose registers capture
-# them gets at most this many delay cells on its clock input, each first guessed at this delay (ps); on
-# relayout-b's tree the decision registers, which capture the SRAM read paths, arrived 24 ps before the
-# flip-flops' mean after repair
+# useful skew before setup repair, with the repair round's procedure (eco/eco_procs.tcl): a gate whose
+# registers launch failing paths takes its clock one buffer earlier. Delay cells on the clock gates of
+# failing captures are left to the repair round after routing: at the tree stage, with the segment store's
+# SRAMs clocked 70 ps early, 16 such delays (cts-q) left the same slack after repair as none (cts-r),
+# -1.0 ps at SS. In the repair round a gate is delayed only while its flip-flops' latest clock stays
+# within this much (ps) after the flip-flops' mean, the margin past which the tree stage re-hangs a late
+# leaf: without it the delays made the decision registers the latest flip-flops of the block (501.7 ps
+# and a spread of 177.9 ps at sign-off on signoff-q)
+set skew_ceiling 20
 set cts_skew_cell HB1xp67_ASAP7_75t_L
 set cts_skew_guess 30
 set cts_skew_most 3
