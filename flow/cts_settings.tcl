@@ -67,14 +67,14 @@ set port_skew_most_added 4
 set setup_margin 30
 set hold_margin 10
 
-# useful skew before setup repair, with the repair round's procedure (eco/eco_procs.tcl): a gate whose
-# registers launch failing paths takes its clock one buffer earlier. Delay cells on the clock gates of
-# failing captures are left to the repair round after routing: at the tree stage, with the segment store's
-# SRAMs clocked 70 ps early, 16 such delays (cts-q) left the same slack after repair as none (cts-r),
-# -1.0 ps at SS. In the repair round a gate is delayed only while its flip-flops' latest clock stays
-# within this much (ps) after the flip-flops' mean, the margin past which the tree stage re-hangs a late
-# leaf: without it the delays made the decision registers the latest flip-flops of the block (501.7 ps
-# and a spread of 177.9 ps at sign-off on signoff-q)
+# useful skew before setup repair, with the repair round's procedures (eco/eco_procs.tcl): a gate whose
+# registers launch failing paths takes its clock one buffer earlier, and a gate whose registers capture
+# them gets at most cts_skew_most delay cells on its clock input, each first guessed at cts_skew_guess (ps),
+# while its flip-flops' latest clock with the cell's delay stays within skew_ceiling (ps) after the
+# flip-flops' mean, the margin past which the tree stage re-hangs a late leaf. Without the ceiling the
+# delays made the decision registers the latest flip-flops of the block (501.7 ps and a spread of 177.9 ps
+# at sign-off on signoff-q); with it the tree stage of cts-t left -6.0 ps after repair, against -25.7 ps
+# with no delays (cts-s), at 454.2 ps of insertion. The repair round keeps the same ceiling
 set skew_ceiling 20
 set cts_skew_cell HB1xp67_ASAP7_75t_L
 set cts_skew_guess 30
