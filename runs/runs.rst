@@ -959,6 +959,78 @@ routing overflow (share of tiles). Area is standard cells and macros.
      -
      - drc passed
      - 28,807
+   * - ``eco-i``
+     - 9fe4c58
+     - ``make eco-final`` on ``signoff-q``'s final database: the kit derived; the repair took the re-timed database from -29.5 to +2.6 ps of setup, hold +10.0 ps, 315 cells added, none banned, 3 gates delayed; the route of every signal net ended with the machine's session during its first iterations (46,295 violations after the first); no database kept
+     - +2.6 on its estimate
+     - not read
+     - +10.0 ps on its estimate
+     -
+     - not run
+     -
+   * - ``place-l``
+     - 9fe4c58
+     - ``make place`` from an empty build folder; the figures of ``place-k``
+     - -19.0
+     - -144.2
+     - not timed
+     - 1.39%
+     - not run
+     - 27,080
+   * - ``cts-q``
+     - trial on 9fe4c58 (uncommitted)
+     - tree stage with the segment store's SRAMs 70 ps early, no second pass, capture delays capped 20 ps after the mean; SRAMs up to 121.8 ps early (limit 100); insertion 458.3 ps, spread 117.5 ps
+     - -1.0
+     - -1.3
+     - +9.4 ps
+     - not run
+     - not run
+     - 28,499
+   * - ``cts-r``
+     - trial on 9fe4c58 (uncommitted)
+     - as ``cts-q`` with no capture delays; the same tree figures, SRAMs up to 120.3 ps early
+     - -1.0
+     - -1.3
+     - +9.4 ps
+     - not run
+     - not run
+     - 28,495
+   * - ``groute-n``
+     - trial on 9fe4c58 (uncommitted)
+     - global route and repair of ``cts-r``: insertion 486.6 ps, spread 135.4 ps, SRAMs up to 133.1 ps early
+     - -20.4
+     - -229.2
+     - +6.6 ps
+     - 0
+     - not run
+     - 28,740
+   * - ``cts-s``
+     - trial on 9fe4c58 (uncommitted)
+     - tree stage with the segment store's SRAMs 50 ps early and the second pass, no capture delays: insertion 454.2 ps, spread 114.1 ps, SRAMs up to 79.2 ps early
+     - -25.7
+     - -324.5
+     - -28.4 ps (one scan input)
+     - not run
+     - not run
+     - 28,501
+   * - ``cts-t``
+     - e2cac17
+     - tree stage with the second pass and capture delays capped: insertion 454.2 ps, spread 114.1 ps, SRAMs up to 80.7 ps early
+     - -6.0
+     - -23.9
+     - +9.7 ps
+     - not run
+     - not run
+     - 28,504
+   * - ``groute-o``
+     - e2cac17
+     - global route and repair of ``cts-t``: insertion 480.5 ps, spread 129.5 ps, SRAMs up to 84.5 ps early; every worst path but the park queue's is ``u_resident_m2``'s read data into the decision registers
+     - -33.9
+     - -1,006.8
+     - +8.3 ps
+     - 0
+     - not run
+     - 28,719
 
 Records
 =======
@@ -996,3 +1068,4 @@ Records
 * ``func-b.rst``: the system reset condition judged by the held reset's history, on the bench (with ``rtl-o`` and ``rtl-p``).
 * ``relayout-a.rst``: the frozen block laid out again on the repaired RTL (with ``place-g``, ``cts-i``, ``groute-f``, ``route-f``, ``repair-k``, ``mend-d``, ``skew-d``, ``signoff-m``, ``signoff-n`` and ``eco-h``).
 * ``relayout-b.rst``: the frozen block laid out again after the system reset repair, clock buffers held in the repairs and useful skew at the tree stage (with ``place-h`` to ``place-j``, ``cts-j`` to ``cts-o``, ``groute-g`` to ``groute-l``, ``route-g`` to ``route-j``, ``repair-l`` to ``repair-n`` ``mend-e`` to ``mend-i``, ``skew-e`` and ``signoff-o``, ``place-k`` to ``signoff-p``, the mend one corner a session, and ``mend-j`` to ``signoff-q``, the mend judged on the wires it adds).
+* ``relayout-c.rst``: the frozen block rebuilt from an empty build folder with the tree stage's SRAM leads by macro and its capture delays capped (with ``place-l``, ``cts-q`` to ``cts-t``, ``groute-n`` and ``groute-o``).

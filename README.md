@@ -23,10 +23,10 @@ owner of the top level.
 
 Neither level is signed off.
 
-**Frozen block (`creede_dsc`).** The layout of 57310e3's RTL
-(`runs/relayout-b.rst`), whose final database `make signoff-block
-SIGNOFF_FLAGS=--record` built with 8 threads at 0f65cbf's files
-(`signoff-q`), gives SIGNOFF OPEN, 27 checks passed:
+**Frozen block (`creede_dsc`).** The last layout with a sign-off run is
+that of 57310e3's RTL at 0f65cbf's files (`runs/relayout-b.rst`), whose
+final database `make signoff-block SIGNOFF_FLAGS=--record` built with 8
+threads (`signoff-q`). It gives SIGNOFF OPEN, 27 checks passed:
 
 - every slack item passes at every corner in both modes: setup +1.0 ps
   at SS in func (`u_segment_store.read_select[3]` into
@@ -50,7 +50,24 @@ beats that waited for `axi_awready`, the order of the two resets, the
 core-in-reset status crossing to `rclk` from one flip-flop, and the
 constant low bits of `axi_awaddr` and `axi_araddr`.
 
-Every stage of that database was built by `make` with 8 threads on one
+The tree stage has changed since (e2cac17, `runs/relayout-c.rst`), for
+the clock targets: the segment store's SRAMs are clocked 50 ps before
+the flip-flops' mean, with a second pass once every SRAM string is
+built, and a clock gate of failing captures is delayed only while its
+flip-flops stay within 20 ps after the mean, at the tree stage and in
+the repair round. The layout of these files, rebuilt from an empty
+build folder (`relayout-c`), has reached its detailed route (`route-l`,
+running when this was written): on the tree stage's estimate `clk`
+insertion is 454.2 ps and spread 114.1 ps (`cts-t`; 497.6 ps latest on
+`cts-p`, the tree of `signoff-q`), and at global route 480.5 ps and
+129.5 ps (`groute-o`; 530.6 ps and 179.6 ps on `groute-m`), with setup
+-33.9 ps after repair on `u_resident_m2`'s read data into the decision
+registers, which the repair round after routing and the mend have yet
+to close. Its repair round, mend, port register step and sign-off have
+not run, so no figure below is of the files at HEAD's tree stage except
+where a row names `relayout-c`.
+
+Every stage of `signoff-q`'s database was built by `make` with 8 threads on one
 machine. The stages up to the repair round's route are of the run from
 synthesis at 17566dd, whose inputs have the same content at 0f65cbf;
 `make` rebuilt the mend, the port register step, the finish and the
@@ -62,12 +79,16 @@ same files read -7.8 ps with hold met. The mend now times its changes
 on the database the machine has routed, with the wires of the nets it
 adds estimated, but the margins above (1.0 ps of setup, 2.9 ps of hold)
 are thin, and these files have not been run on another machine. A
-clean `make signoff` of both levels has not run.
+clean `make signoff` of both levels has not run; `relayout-c` rebuilds
+from an empty build folder, and its placement repeats the figures of
+the run before it (`place-l`, `place-k`: -19.0 ps, -144.2 ps).
 
-**Kit-update ECO (`creede_dsc_eco`).** The ECO has not finished on this
-layout: `make eco-final` (`eco-i`) had started on `signoff-q`'s final
-database and not finished when this status was written, so neither its
-sign-off nor hand-off views of this layout exist. The last ECO with a
+**Kit-update ECO (`creede_dsc_eco`).** The ECO has not finished on the
+layout of 57310e3's RTL: `make eco-final` on `signoff-q`'s final
+database (`eco-i`) repaired it (setup +2.6 ps, hold +10.0 ps on its
+estimate) and ended with the machine's session in its route, and no
+database of it was kept, so neither its sign-off nor hand-off views of
+this layout exist. The last ECO with a
 sign-off run is `eco-g` (7a5c427, the RTL of feae221; figures in the
 rows marked ECO below). Its views, and the hand-off views built from
 them, hold every fault that the RTL mends above, and its estimate of new
@@ -227,7 +248,7 @@ the ECO's configuration.
 | `make synth` | Yosys synthesis to `build/flow/synth.v` and a cell report |
 | `make floorplan`, `pdn`, `scan`, `place` | one OpenROAD script a stage, each writing its database in `build/flow` |
 | `make cts`, `groute`, `route`, `finish`, `gds` | clock trees and repair, global and detailed routing, the final views (the repair round's, below), GDS |
-| `make repair` | the repair round after routing on `route.odb` (`eco/`), whose final views are the chain's `final.odb`: useful skew on failing gated launches (a clock gate fed one buffer earlier) and captures (delay cells), design, setup and hold repair on parasitics extracted in a session of their own (`eco/extract.tcl`), a delay cell on each hold endpoint that repair leaves inside its margin, design repair, hold repair and design repair again, a new route of every signal net (`eco/route.tcl`), the mend of the last misses on the routed database's extraction (SLVT views on failing paths, a buffer midway on each slow wire of a path within 30 ps, delay cells on the clocks of clock gates whose enables are short, hold cells, each buffer and delay cell kept only where the timing with its new nets' wires estimated gains) with the changed nets routed again (`eco/mend.sh`, `runs/mend-a.rst`), the port register step's SLVT views for the clock buffers on the launch side of failing setup paths and above late port registers (`eco/skew.sh`, `runs/skew-a.rst`), fill and the final views in `build/flow/repair` (`runs/repair-h.rst`) |
+| `make repair` | the repair round after routing on `route.odb` (`eco/`), whose final views are the chain's `final.odb`: useful skew on failing gated launches (a clock gate fed one buffer earlier) and captures (delay cells, while the gate's flip-flops stay within 20 ps after the flip-flops' mean), design, setup and hold repair on parasitics extracted in a session of their own (`eco/extract.tcl`), a delay cell on each hold endpoint that repair leaves inside its margin, design repair, hold repair and design repair again, a new route of every signal net (`eco/route.tcl`), the mend of the last misses on the routed database's extraction (SLVT views on failing paths, a buffer midway on each slow wire of a path within 30 ps, delay cells on the clocks of clock gates whose enables are short, hold cells, each buffer and delay cell kept only where the timing with its new nets' wires estimated gains) with the changed nets routed again (`eco/mend.sh`, `runs/mend-a.rst`), the port register step's SLVT views for the clock buffers on the launch side of failing setup paths and above late port registers (`eco/skew.sh`, `runs/skew-a.rst`), fill and the final views in `build/flow/repair` (`runs/repair-h.rst`) |
 | `make eco-final` | the kit-update ECO on the frozen `final.odb`: the updated kit derived by `eco/kit_update.py` into `build/eco/kit`, then the same repair round and mend with the banned cells swapped and the updated layer RC and extraction rules, to `build/eco/final.odb` and its GDS |
 | `make eco-estimate` | one net's placement estimate under the flow's layer RC and under the updated kit's (`eco/estimate_check.tcl`, `runs/kit-rc-a.rst`) |
 | `make layer-fit` | wire capacitance per layer fitted to the extracted loads of the final database's worst paths (`runs/layer-fit-a.rst`) |
@@ -269,6 +290,11 @@ The block is flat, so there is no flat timing script across levels.
   spread 177.9 ps). The early port registers need later clocks, and the
   port register step after the mend only makes clocks earlier (SLVT
   views); on `skew-g` it left no port register late at any corner.
+  The tree stage of e2cac17 gives 480.5 ps and 129.5 ps at global route
+  (`groute-o`), not yet the plan's 460 ps and 60 ps: the ungated tree
+  alone spreads over 114.1 ps at the tree stage (`cts-t`), and 20 of 903
+  port registers stay over 47.2 ps there after the tree stage moves
+  those it can.
 - The kit-update ECO has not finished on this layout, so neither level
   has been signed off from one clean `make signoff`, and the hand-off
   views are still those of the ECO of 7a5c427 (RTL of feae221), which
@@ -282,10 +308,13 @@ The block is flat, so there is no flat timing script across levels.
   record check compares setup within 18.9 ps.
 - The placement of this RTL misses setup by 19.0 ps with ideal clocks
   (`place-h`) on the SRAM read paths into the decision registers: the
-  worst of them passes one five-input gate more in the compare, and the
-  tree stage closes the gap with useful skew, which takes the `clk`
-  spread to 179.6 ps and its insertion to 530.6 ps at global route
-  (plan: 60 ps and 460 ps).
+  worst of them passes one five-input gate more in the compare. The
+  tree stage of `signoff-q` closed the gap by delaying the decision
+  registers' clock gates past every other flip-flop; with the delays
+  capped 20 ps after the mean and the segment store's SRAMs clocked
+  50 ps early, `u_resident_m2`, whose string finds no level nearer than
+  38 ps before the mean, leaves -33.9 ps on those paths at global route
+  (`groute-o`).
 - The mend judges a buffer or delay cell on the placement estimate of
   the nets it adds (`eco/spef_merge.py`), not on their routed wires: on
   `axi_wready` into `g_w_out[6]`'s enable the estimate read -17.7 ps
