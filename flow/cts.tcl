@@ -40,7 +40,7 @@ rehang_early_gates clk $gates $early_gate_reach $late_branch_margin
 
 # and hung on the register tree, each by a string of buffers
 hang_sram_clocks $sram_pins $sram_clock_port $sram_clock_buffer $sram_clock_spacing $sram_clock_levels $sram_clock_leads \
-  $sram_clock_tolerance
+  $sram_clock_tolerance $sram_clock_most_lead
 
 set gates [get_cells $delayed_gates]
 if {![llength $gates]} {

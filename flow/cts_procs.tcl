@@ -309,14 +309,26 @@ proc sram_lead {name leads} {
   error "SRAM $name matches no pattern of the SRAM clock leads"
 }
 
+# how far an SRAM clock arrival lies from its target, for the choice of a level: an arrival later than
+# the target by more than tolerance, or earlier than floor, counts 1000 ps more, so that a level inside
+# that window is taken before any outside it
+proc sram_level_score {arrival target tolerance floor} {
+  set score [expr {abs($arrival - $target)}]
+  if {$arrival > $target + $tolerance || $arrival < $floor} {
+    set score [expr {$score + 1000.0}]
+  }
+  return $score
+}
+
 # hangs each SRAM clock pin on the ungated register tree by a string of buffers, fed from the level
 # above the nearest leaf whose arrival at the pin comes closest to the flip-flops' mean less the SRAM's lead
-proc hang_sram_clocks {pins port buffer_master spacing levels leads tolerance} {
+proc hang_sram_clocks {pins port buffer_master spacing levels leads tolerance most_lead} {
   set block [ord::get_db_block]
   set leaves [ungated_leaves $port]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set mean [mean_register_arrival $port]
+  set floor [expr {$mean - $most_lead}]
   set targets {}
   foreach pair $pins {
     set name [lindex $pair 0]
@@ -333,7 +345,8 @@ proc hang_sram_clocks {pins port buffer_master spacing levels leads tolerance} {
     dict set choices $name [feed_nets $leaves $x $y $levels]
   }
 
-  # each level in turn for every pin, then each pin on the level that comes closest
+  # each level in turn for every pin, then each pin on the level that comes closest inside its window, from
+  # most_lead (ps) before the flip-flops' mean to tolerance (ps) after its target, or closest of all
   set arrivals {}
   set chains {}
   for {set level 0} {$level < $levels} {incr level} {
@@ -362,7 +375,8 @@ proc hang_sram_clocks {pins port buffer_master spacing levels leads tolerance} {
     set best_level 0
     set target [dict get $targets $name]
     dict for {level arrival} [dict get $arrivals $name] {
-      if {abs($arrival - $target) < abs([dict get $arrivals $name $best_level] - $target)} {
+      if {[sram_level_score $arrival $target $tolerance $floor]
+          < [sram_level_score [dict get $arrivals $name $best_level] $target $tolerance $floor]} {
         set best_level $level
       }
     }
@@ -376,15 +390,15 @@ proc hang_sram_clocks {pins port buffer_master spacing levels leads tolerance} {
   }
   estimate_parasitics -placement
 
-  # with every chain built the arrivals differ from those measured a level at a time (by up to 27 ps on
-  # the tree of cts-q): an SRAM further than tolerance from its target tries each level again alone, with
-  # the other chains in place, and keeps the closest
+  # with every chain built the arrivals differ from those measured a level at a time (by up to 35.6 ps on
+  # the tree of cts-t): an SRAM outside its window tries each level again alone, with the other chains in
+  # place, and keeps the best
   foreach pair $pins {
     lassign $pair name pin
     set target [dict get $targets $name]
     set iterm [[$block findInst $name] findITerm $pin]
     set arrival [get_property [get_pins $name/$pin] arrival_max_rise]
-    if {abs($arrival - $target) <= $tolerance} {
+    if {$arrival <= $target + $tolerance && $arrival >= $floor} {
       continue
     }
     lassign [dict get $chains $name] best_level made
@@ -400,7 +414,8 @@ proc hang_sram_clocks {pins port buffer_master spacing levels leads tolerance} {
       set made [build_sram_chain $iterm $feed $driver $buffer_master $spacing $prefix]
       estimate_parasitics -placement
       set trial [get_property [get_pins $name/$pin] arrival_max_rise]
-      if {abs($trial - $target) < abs($best_arrival - $target)} {
+      if {[sram_level_score $trial $target $tolerance $floor]
+          < [sram_level_score $best_arrival $target $tolerance $floor]} {
         set best_level $level
         set best_arrival $trial
       } else {

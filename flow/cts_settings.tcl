@@ -39,12 +39,16 @@ set sram_clock_spacing 60
 # the segment store's macros 50 ps before, since their verify read data runs through the word select and the
 # 64-bit compare into the decision registers, the longest paths of the block (19.0 ps short with ideal clocks
 # on place-h); at 30 ps before, the routed tree of relayout-b clocked u_resident_m2 only 3 ps before the mean
-# (signoff-q). The others 30 ps before. The plan allows 100 ps: at a lead of 70 ps the tree stage's
-# database (cts-q) clocked u_open_m1 121.8 ps before the mean. An SRAM further than the tolerance (ps) from
-# its target once every chain is built tries the levels again
+# (signoff-q). The others 30 ps before. A level is taken inside a window, from sram_clock_most_lead before
+# the mean to sram_clock_tolerance after the target, where one lies there: the nearest level of
+# u_resident_m2 arrived 19.5 ps after its target (cts-t), and left -33.9 ps on its read paths at global
+# route (groute-o). The plan allows 100 ps before the mean: at a lead of 70 ps with no window the tree
+# stage (cts-q) clocked u_open_m1 121.8 ps before it. An SRAM outside its window once every string is
+# built tries the levels again
 set sram_clock_levels 8
 set sram_clock_leads {u_segment_store.* 50 * 30}
 set sram_clock_tolerance 10
+set sram_clock_most_lead 85
 
 # axi_wready reaches the W output gates 515 ps after the mean clock arrival, and the tree clocks
 # those gates about 120 ps before the mean, so each gate's clock pin gets a 35 ps delay cell
