@@ -136,3 +136,57 @@ closed at +1.6 ps with the decision registers delayed by up to three
 cells; here the repair round after routing and the mend have those read
 paths to close, within the ceiling.
 
+Detailed route
+==============
+
+``route-l``, the detailed route of ``groute-o`` (e2cac17, cores 7 to 14,
+8 threads): 0 violations after 74.6 minutes (45,289, 7,618, 5,986, 229,
+10 and then 0 after each iteration), peak 39.6 GB, 794,744 um of wire.
+The repair round after routing (``make repair``, ``repair-p``) re-timed
+it on its own extraction: setup -46.8 ps at SS (66 register paths under
+0, the worst ``u_segment_store.read_select[3]`` into ``dec_seq[9]``, and
+40 SRAM read paths down to -46.5 ps), hold -11.0 ps at FF. One clock gate
+was clocked one buffer earlier (``_119399_``, the park queue's in-flight
+entry, -39.2 ps on its launch), and no gate was delayed: the four gates
+of failing captures already had flip-flops at the ceiling of 414.6 ps.
+After its repairs setup was -41.8 ps (TNS -952.0 ps), the worst nine
+paths, down to -29.3 ps, being ``u_resident_m2``'s read data into
+``dec_seq`` and ``dec_offset``, hold +10.0 ps; 272 cells added, 14 resized, 58 swapped
+in threshold voltage. The round was stopped at the start of its route:
+with the capture side at the ceiling, nothing after it in the round
+moves the launch of ``u_resident_m2``, whose string the tree stage had
+left 38.4 ps before the mean, and on ``relayout-b`` the mend found the
+cells of these read paths in their SLVT view already.
+
+A window for the SRAM levels
+============================
+
+aecb644 takes an SRAM's level inside a window, from 85 ps before the
+flip-flops' mean to 10 ps after the SRAM's target, where one lies there,
+the nearest to the target among them, and only an SRAM outside the
+window once every string is built tries the levels again. ``cts-v`` is
+the tree stage of those files on ``place-l`` (cores 0 to 6, 8 threads):
+
+- ``u_resident_m2`` took the level one above (319.3 ps on its first
+  estimate, against 362.4 ps on ``cts-t``), and no SRAM read path is
+  among the five worst after repair;
+- setup -0.9 ps (``axi_wready`` into ``g_w_out[2]``'s enable, which the
+  mend delays), hold +8.9 ps, 28,500 um2;
+- ``clk`` insertion 462.4 ps and spread 121.6 ps (``cts-t``: 454.2 ps and
+  114.1 ps), the SRAMs from 91.2 ps before the mean, against the limit
+  of 100 ps; 17 gates delayed within the ceiling and 22 held at it;
+- 24 of 903 port registers over 47.2 ps after the tree stage's move,
+  worst 58.0 ps early (``cts-t``: 20).
+
+``groute-v`` is the global route of ``cts-v``: before repair -40.2 ps of
+setup and -43.2 ps of hold; after repair setup -3.3 ps on one endpoint
+(``axi_rdata[51]`` into ``r_data_reg[51]``, TNS -3.3 ps), the SRAM read
+paths at +2.0 ps and more (``u_open_m0`` into ``dec_seq[9]``), hold
+-9.7 ps on four scan inputs in the park queue (TNS -17.7 ps), no
+overflow, 28,748 um2. The tree measures 493.7 ps of insertion and
+142.7 ps of spread, the flip-flops' mean 424.6 ps, and the SRAMs from
+96.1 ps before the mean, 3.9 ps inside the plan's limit (``groute-o``:
+480.5 ps, 129.5 ps, 84.5 ps; ``groute-m``: 530.6 ps and 179.6 ps). Its
+detailed route (``route-m``, ``make repair`` with 8 threads on cores 0
+to 7) started at once.
+

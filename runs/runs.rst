@@ -1031,6 +1031,42 @@ routing overflow (share of tiles). Area is standard cells and macros.
      - 0
      - not run
      - 28,719
+   * - ``route-l``
+     - e2cac17
+     - detailed route of ``groute-o``: 0 violations after 74.6 minutes, peak 39.6 GB, 794,744 um of wire
+     - not timed
+     -
+     - not timed
+     - 0
+     - 0
+     - 28,719
+   * - ``repair-p``
+     - e2cac17
+     - the repair round's repair on ``route-l``'s extraction (-46.8 ps before): one gate advanced, no capture delay (4 gates at the ceiling of 414.6 ps), 272 cells added; stopped at the start of its route
+     - -41.8
+     - -952.0
+     - +10.0 ps at FF
+     -
+     - not run
+     -
+   * - ``cts-v``
+     - aecb644
+     - tree stage with each SRAM's level inside a window (85 ps before the mean to 10 ps after its target): insertion 462.4 ps, spread 121.6 ps, SRAMs up to 91.2 ps early; no SRAM read path among the five worst
+     - -0.9
+     - -1.2
+     - +8.9 ps
+     - not run
+     - not run
+     - 28,500
+   * - ``groute-v``
+     - aecb644
+     - global route and repair of ``cts-v``: insertion 493.7 ps, spread 142.7 ps, SRAMs up to 96.1 ps early; SRAM read paths +2.0 ps and more; hold misses on four scan inputs
+     - -3.3
+     - -3.3
+     - -9.7 ps (scan inputs)
+     - 0
+     - not run
+     - 28,748
 
 Records
 =======
@@ -1068,4 +1104,4 @@ Records
 * ``func-b.rst``: the system reset condition judged by the held reset's history, on the bench (with ``rtl-o`` and ``rtl-p``).
 * ``relayout-a.rst``: the frozen block laid out again on the repaired RTL (with ``place-g``, ``cts-i``, ``groute-f``, ``route-f``, ``repair-k``, ``mend-d``, ``skew-d``, ``signoff-m``, ``signoff-n`` and ``eco-h``).
 * ``relayout-b.rst``: the frozen block laid out again after the system reset repair, clock buffers held in the repairs and useful skew at the tree stage (with ``place-h`` to ``place-j``, ``cts-j`` to ``cts-o``, ``groute-g`` to ``groute-l``, ``route-g`` to ``route-j``, ``repair-l`` to ``repair-n`` ``mend-e`` to ``mend-i``, ``skew-e`` and ``signoff-o``, ``place-k`` to ``signoff-p``, the mend one corner a session, and ``mend-j`` to ``signoff-q``, the mend judged on the wires it adds).
-* ``relayout-c.rst``: the frozen block rebuilt from an empty build folder with the tree stage's SRAM leads by macro and its capture delays capped (with ``place-l``, ``cts-q`` to ``cts-t``, ``groute-n`` and ``groute-o``).
+* ``relayout-c.rst``: the frozen block rebuilt from an empty build folder with the tree stage's SRAM leads by macro and its capture delays capped (with ``place-l``, ``cts-q`` to ``cts-t``, ``groute-n``, ``groute-o``, ``route-l``, ``repair-p``, ``cts-v`` and ``groute-v``).

@@ -50,22 +50,27 @@ beats that waited for `axi_awready`, the order of the two resets, the
 core-in-reset status crossing to `rclk` from one flip-flop, and the
 constant low bits of `axi_awaddr` and `axi_araddr`.
 
-The tree stage has changed since (e2cac17, `runs/relayout-c.rst`), for
-the clock targets: the segment store's SRAMs are clocked 50 ps before
-the flip-flops' mean, with a second pass once every SRAM string is
-built, and a clock gate of failing captures is delayed only while its
-flip-flops stay within 20 ps after the mean, at the tree stage and in
-the repair round. The layout of these files, rebuilt from an empty
-build folder (`relayout-c`), has reached its detailed route (`route-l`,
-running when this was written): on the tree stage's estimate `clk`
-insertion is 454.2 ps and spread 114.1 ps (`cts-t`; 497.6 ps latest on
-`cts-p`, the tree of `signoff-q`), and at global route 480.5 ps and
-129.5 ps (`groute-o`; 530.6 ps and 179.6 ps on `groute-m`), with setup
--33.9 ps after repair on `u_resident_m2`'s read data into the decision
-registers, which the repair round after routing and the mend have yet
-to close. Its repair round, mend, port register step and sign-off have
-not run, so no figure below is of the files at HEAD's tree stage except
-where a row names `relayout-c`.
+The tree stage has changed since (e2cac17 and aecb644,
+`runs/relayout-c.rst`), for the clock targets: the segment store's
+SRAMs are clocked 50 ps before the flip-flops' mean and the others
+30 ps, each on the level nearest its target inside a window from 85 ps
+before the mean to 10 ps after the target, tried again once every SRAM
+string is built; and a clock gate of failing captures is delayed only
+while its flip-flops stay within 20 ps after the mean, at the tree stage
+and in the repair round. The layout of these files, rebuilt from an
+empty build folder (`relayout-c`), has reached global route: on the
+tree stage's estimate `clk` insertion is 462.4 ps and spread 121.6 ps
+(`cts-v`; 497.6 ps latest on `cts-p`, the tree of `signoff-q`), and at
+global route 493.7 ps and 142.7 ps with the SRAMs up to 96.1 ps before
+the mean (`groute-v`; 530.6 ps and 179.6 ps on `groute-m`), with setup
+-3.3 ps on one input and hold -9.7 ps on four scan inputs after repair.
+Its detailed route (`route-m`) had started when this was written; its
+repair round, mend, port register step and sign-off have not run, so
+no figure in the table below is of HEAD's tree stage except where a row
+names `relayout-c`. The layout of the first of these changes alone
+(e2cac17: the nearest level with no window) was routed (`route-l`) and
+its repair round left -41.8 ps on `u_resident_m2`'s read paths, with
+the capture side at the ceiling (`repair-p`).
 
 Every stage of `signoff-q`'s database was built by `make` with 8 threads on one
 machine. The stages up to the repair round's route are of the run from
@@ -290,11 +295,14 @@ The block is flat, so there is no flat timing script across levels.
   spread 177.9 ps). The early port registers need later clocks, and the
   port register step after the mend only makes clocks earlier (SLVT
   views); on `skew-g` it left no port register late at any corner.
-  The tree stage of e2cac17 gives 480.5 ps and 129.5 ps at global route
-  (`groute-o`), not yet the plan's 460 ps and 60 ps: the ungated tree
-  alone spreads over 114.1 ps at the tree stage (`cts-t`), and 20 of 903
-  port registers stay over 47.2 ps there after the tree stage moves
-  those it can.
+  The tree stage of aecb644 gives 493.7 ps and 142.7 ps at global route
+  (`groute-v`), not yet the plan's 460 ps and 60 ps: the ungated tree
+  alone spreads over 114.1 ps at the tree stage (`cts-t`), the capped
+  capture delays add to it, and 24 of 903 port registers stay over
+  47.2 ps there after the tree stage moves those it can (`cts-v`).
+- The tree stage's second pass estimates the whole design again for
+  each level it tries, one SRAM at a time, and made the stage take about
+  an hour where it took about 20 minutes (`cts-t`, `cts-v`).
 - The kit-update ECO has not finished on this layout, so neither level
   has been signed off from one clean `make signoff`, and the hand-off
   views are still those of the ECO of 7a5c427 (RTL of feae221), which
@@ -310,11 +318,11 @@ The block is flat, so there is no flat timing script across levels.
   (`place-h`) on the SRAM read paths into the decision registers: the
   worst of them passes one five-input gate more in the compare. The
   tree stage of `signoff-q` closed the gap by delaying the decision
-  registers' clock gates past every other flip-flop; with the delays
-  capped 20 ps after the mean and the segment store's SRAMs clocked
-  50 ps early, `u_resident_m2`, whose string finds no level nearer than
-  38 ps before the mean, leaves -33.9 ps on those paths at global route
-  (`groute-o`).
+  registers' clock gates past every other flip-flop. At HEAD the
+  segment store's SRAMs are clocked up to 85 ps early instead, and at
+  global route (`groute-v`) they arrive up to 96.1 ps before the
+  flip-flops' mean, 3.9 ps inside the plan's 100 ps, with routing and
+  the repair round still to come.
 - The mend judges a buffer or delay cell on the placement estimate of
   the nets it adds (`eco/spef_merge.py`), not on their routed wires: on
   `axi_wready` into `g_w_out[6]`'s enable the estimate read -17.7 ps
