@@ -961,7 +961,7 @@ routing overflow (share of tiles). Area is standard cells and macros.
      - 28,807
    * - ``eco-i``
      - 9fe4c58
-     - ``make eco-final`` on ``signoff-q``'s final database: the kit derived; the repair took the re-timed database from -29.5 to +2.6 ps of setup, hold +10.0 ps, 315 cells added, none banned, 3 gates delayed; the route of every signal net ended with the machine's session during its first iterations (46,295 violations after the first); no database kept
+     - ``make eco-final`` on ``signoff-q``'s final database: the kit derived; the repair took the re-timed database from -29.5 to +2.6 ps of setup, hold +10.0 ps, 315 cells added, none banned, 3 gates delayed; the route of every signal net stopped with the machine during its first iterations (46,295 violations after the first); no database kept
      - +2.6 on its estimate
      - not read
      - +10.0 ps on its estimate

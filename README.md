@@ -91,7 +91,7 @@ the run before it (`place-l`, `place-k`: -19.0 ps, -144.2 ps).
 **Kit-update ECO (`creede_dsc_eco`).** The ECO has not finished on the
 layout of 57310e3's RTL: `make eco-final` on `signoff-q`'s final
 database (`eco-i`) repaired it (setup +2.6 ps, hold +10.0 ps on its
-estimate) and ended with the machine's session in its route, and no
+estimate) and stopped with the machine during its route, and no
 database of it was kept, so neither its sign-off nor hand-off views of
 this layout exist. The last ECO with a
 sign-off run is `eco-g` (7a5c427, the RTL of feae221; figures in the
